@@ -247,10 +247,15 @@ Sample ``i`` of a group occupies bits ``[base + 10*i + 9 : base + 10*i]``.
      - Zero.
 
 ``bs_left`` and ``bs_top`` are 0 where the edge is not on the 8x8 luma grid,
-is a picture edge, or is not filtered across a slice or tile boundary. The
-block applies chroma filtering only where the boundary strength is 2 and the
-edge lies on a multiple of 16 luma samples. A ``bypass`` flag keeps the
-samples of its block unchanged by both filters on that side of every edge.
+is a picture edge, or is not filtered across a slice or tile boundary.
+``qp_left`` and ``qp_top`` are don't-care where the boundary strength is 0.
+The block applies chroma filtering only where the boundary strength is 2 and
+the edge lies on a multiple of 16 luma samples. Each block's own boundary
+strength, QP and bypass flags decide its two chroma lines of an edge. This
+equals the standard's rule (one decision for each four chroma lines) when, as
+in every conforming stream, bS 2, QP and the bypass flags are constant over
+each aligned 8x8 luma area. A ``bypass`` flag keeps the samples of its block
+unchanged by both filters on that side of every edge.
 
 Header beat
 ^^^^^^^^^^^
@@ -339,12 +344,16 @@ The header:
      - reserved
      - Zero.
 
-A vertical edge takes the slice fields of the CTU holding its right side,
-and a horizontal edge those of the CTU holding its lower side. Deblocking of
+A vertical edge takes the slice fields (``deblocking_disabled``, the beta
+and tc offsets and the chroma QP offsets) of the CTU holding its right side,
+and a horizontal edge those of the CTU holding its lower side. For edge
+offset, bits c+6:c+4 of ``position`` are ignored. Offsets must lie in -31 to
+31; the block adds whatever value it is given. Deblocking of
 an edge whose lower or right CTU has ``deblocking_disabled`` set is skipped.
 SAO is not applied to a sample of a ``bypass`` block, nor to a sample whose
-edge-offset neighbour lies outside the picture or in a neighbour CTU that
-``sao_avail`` marks unusable.
+edge-offset neighbour lies outside the picture or in a neighbour CTU that the
+``sao_avail`` bits of the CTU holding the sample mark unusable (for the
+bottom block row of CTU row r-1, ``sao_avail_above``).
 
 A header whose ``ctu_x`` and ``ctu_y`` are not the transfer that the port
 expects next sets ``INT_STATUS.header_error``; the transfer is then processed
