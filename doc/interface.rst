@@ -53,8 +53,9 @@ A reset of one domain alone does the following.
   counters and ``ref_progress<n>`` return to zero; a picture in progress is
   abandoned. The row cores must restart the picture from its first transfer
   after a new ``START``. In the ``hclk`` domain, a start request not yet
-  taken is dropped (``STATUS.armed`` clears), ``STATUS.busy`` and the
-  ``FILTERED`` registers read 0, and register contents are kept.
+  taken is dropped (``STATUS.armed`` clears), ``STATUS.busy``, ``PIC_COUNT``
+  and the ``FILTERED`` registers read 0, and the other register contents are
+  kept.
 
 ``hresetn`` alone
   All registers return to their reset values and ``irq`` is low. An AHB
@@ -62,7 +63,9 @@ A reset of one domain alone does the following.
   not yet taken is dropped. A picture already running in the core domain
   continues with the configuration it started with, and the output stream and
   ``ref_progress<n>`` are not disturbed. Status and picture-done events of the
-  core domain that occur while ``hresetn`` is asserted are lost.
+  core domain that occur while ``hresetn`` is asserted are lost. ``STATUS``,
+  ``PIC_COUNT`` and ``FILTERED`` read 0 during the reset and show the core
+  domain's values again within eight ``hclk`` cycles after it ends.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``row<n>_ready`` is low while the core domain is in reset, and ``hreadyout``
@@ -425,15 +428,16 @@ same core's previous row (R-9) has been counted in full, so that the count
 never covers a CTU while an earlier one is missing. The register updates one
 cycle after the accepting edge of the slot's last beat.
 
-The ``FILTERED`` registers read the same counts through a synchronizer and
-may lag by up to eight ``hclk`` cycles.
+The ``FILTERED`` registers read the same counts through a handshake and may
+lag by up to eight ``hclk`` cycles. Each read returns a count that
+``ref_progress<n>`` has held.
 
 Scheduling rules seen at the ports
 ----------------------------------
 
-* One row port drains at a time. Beats of different ports never interleave
-  in the pipeline; on the ports this shows as at most one ``row<n>_ready``
-  high in any cycle once the transfer's header has been taken.
+* One row port drains at a time. After a port has taken a header, its
+  ``row<n>_ready`` stays low until the scheduler grants that transfer, so
+  block beats of two ports never move in the same cycle.
 * Transfer c+1 of row r (c+1 < N) is granted only when row r-1 has output
   and written everything of its slot ``c + lag + 1`` (or has finished its
   row), where ``lag`` is the ``LAG`` register. Transfer 0 of row r needs

@@ -249,7 +249,11 @@ their names through synthesis:
 * last beat to counter: from the edge that accepts the last block beat at
   ``row<n>`` to the edge that updates ``u_scheduler.received[n]``, at most 4
   cycles;
-* line-store read: from the edge that loads ``u_line_store.read_address_q``
-  (the address register in the slot control) to the edge that loads the
-  line-store data into ``u_deblock_h.above_q`` (the filter input register),
-  farthest bank, at most 6 cycles.
+* line-store read: from the edge that loads the slot descriptor into the
+  scheduler's registers (``u_scheduler.slot_row``, the start of the slot's
+  line-store reads) through ``u_line_store.read_address_q`` (the address
+  register), the address station, the SRAM and the data station, to the edge
+  that loads the line-store data into ``u_deblock_h.above_q`` (the filter
+  input register), farthest bank, at most 6 cycles. The count is taken from
+  the cycle in which the scheduler issues the read of a block column to the
+  cycle in which that column's data is in ``above_q``.

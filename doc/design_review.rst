@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+each fault they could show with its failing case. Rows R1 to R9 come from that
+review. The plan was then fixed, and a second review of the specification
+found the cases S1 to S3.
+
+The reviewers recomputed and found these to hold: the macro area (16,502 um2)
+and the L of about 45,800 um2 in a 262 x 219 um box, the pin counts against
+the tracks of each edge, the two fixed-latency paths against their distances,
+and the capacities of the luma, chroma and deblocked-above stores at 4096
+wide. They left IR drop, the SLVT share and hold at the macros open, because
+these depend on the strap pitch, the cell mix and where the stations are
+placed. No finding eases a requirement.
+
+None of the runs below has passed yet, so each is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With the output one block column behind the input, SAO edge classes 0,
+       2 and 3 at x = 64k+59 need the deblocked sample at x = 64k+60. Its
+       horizontal-edge decision reads x = 64k+63, which the vertical edge at
+       64(k+1) changes, and that edge needs the next CTU. Block column 14 of
+       every CTU came out wrong wherever a horizontal edge was filtered there.
+       Keeping the raw last column and the deblocked one would need 8,960 bits
+       a row against 5,120 in the five left-context macros.
+     - high
+     - The output lags two block columns. Row cores send each CTU's last block
+       column with their next transfer, so the left context holds only the
+       deferred deblocked column and its left neighbour, 320 bits a block row
+       and 5,120 bits a row port. Nine left-context macros were rejected,
+       because the macro count is fixed at 43.
+     - ``test=sao_edges`` with edge classes 0, 2 and 3 and bS 2 on every CTU
+       edge and on y = 8 (planned)
+   * - R2
+     - The lag rule compared picture-wide counts. At 1920x1080 with lag 1,
+       row 9 on port 1 checked port 0, whose count of 30 from row 0 let row 9
+       start while row 8 still waited. Row 9 then read row 7's bottom lines as
+       row 8's.
+     - high
+     - Each port keeps the picture row it holds and counts that restart at
+       every row. Row r-1 is looked up on port (r-1) mod 8, and a port that
+       holds a later row has finished it.
+     - ``test=lag3`` and ``test=rows17``, 17 CTU rows at lag 3 and lag 1 with
+       slow row cores (planned). Murphi models, ``make model``, at three rows
+       and four CTU columns (planned)
+   * - R3
+     - The next header of the same row reached the scheduler 8 to 12 cycles
+       after the last beat, giving 265 to 269 cycles a CTU. The rule that no
+       slot of row r-1 be in flight serialised the hand-overs between rows.
+     - high
+     - The draining row keeps its grant with no gap. Other picks are made 8
+       cycles ahead with the header already in the port register. Completed
+       slots are counted instead of slots in flight. Row changes and the
+       picture barrier get about two cycles a CTU of the 260.
+     - ``test=workload``, ``ctu_cycles`` over whole 1920x1080 pictures at
+       64x64 against 260 (planned)
+   * - R4
+     - The last picture row's bottom block row was never output, and row 0 of
+       the next picture could overwrite it. ``ref_progress`` counted a CTU
+       before its bottom lines were written, so reference fetch could read
+       stale lines 60 to 63.
+     - high
+     - The last picture row outputs its bottom block row too. A new picture
+       starts only after the last slot has ended. A CTU is counted only when
+       all its samples have been accepted, for rows above the last in the
+       slots of the row below.
+     - ``test=smoke`` with back-to-back pictures, every sample checked and
+       ``ref_progress`` checked after each accepted block (planned).
+       ``make model`` (planned)
+   * - R5
+     - The first output column of a slot belongs to the CTU on the left, whose
+       SAO type and slice beta and tc offsets can differ (band offset at
+       position 12 against edge class 1). Nothing kept them once other rows'
+       slots had run.
+     - medium
+     - Each port keeps the previous header's SAO and slice fields for its row
+       and the row above in registers, about 230 bits.
+     - ``test=sao_edges`` with a different SAO type and different slice
+       offsets in every pair of neighbouring CTUs (planned)
+   * - R6
+     - A reset held while ``m_axis_tready`` was low left the pipeline clock
+       gates closed. Gated flops never saw the synchronous reset, and stale
+       beats came out after the release. A registered tready could also
+       complete a handshake at the first edge of the reset.
+     - medium
+     - While a reset is asserted every clock-gate enable is forced on,
+       ``row<n>_ready`` and ``m_axis_tvalid`` are held low, and the registered
+       tready resets to ready.
+     - ``test=reset_core``, core reset alone in mid-traffic with tready low,
+       then an access on every port in the first cycle after it (planned)
+   * - R7
+     - A row core that dropped valid for two cycles inside a transfer found no
+       stall path. ``deblock_v`` went on without its next block, and line-store
+       data arrived without their block.
+     - medium
+     - The pipeline advances on one enable, which needs the next input beat
+       and room at the output. SRAM read data in flight when it drops are held
+       in registers.
+     - ``test=smoke`` and ``test=stress`` with random valid gaps on every port
+       and random tready stalls (planned)
+   * - R8
+     - The path from the last beat to the counter went through the stalled
+       collector. With tready low for 20 cycles, ``received`` updated 22 cycles
+       after the last beat, against a limit of 4.
+     - medium
+     - The last-beat handshake sends a pulse to the counter on a separate path,
+       which the pipeline enable does not stall.
+     - Latency bench on the final netlist, with tready stalls around the last
+       beat (planned)
+   * - R9
+     - Row r's previous slot had overwritten row r-1's deblocked line to the
+       left of the window. SAO classes 2 and 3 need it for row r-1's line 60
+       at the window's first column.
+     - medium
+     - Each port keeps those deblocked-above samples (30 bits) and the
+       deblocked column left of the window in row r-1's bottom block row
+       (80 bits) in registers.
+     - ``test=sao_edges`` with classes 2 and 3 at the first column of every
+       window (planned)
+   * - S1
+     - The last picture row counts with its own slots, and the rows above it
+       with the slots of the next core. At 1920x1080, S = 64 and lag 1, core 1
+       stops after transfer 8 of row 9. Row 16 still drains transfers 0 and 1,
+       and transfer 1 raises core 0's count from 38 to 39 while CTU (8, 8), the
+       39th CTU of core 0, is not out.
+     - high
+     - The last row's counts are held back until the same core's previous row
+       (R-9) has been counted in full.
+     - ``test=smoke`` with ``ref_progress`` checked after each accepted block
+       (planned). The case needs at least 9 CTU rows and 9 CTU columns, with
+       the core of row R-8 stalled in mid-row.
+   * - S2
+     - A count that restarts at each picture drops to 0 at the barrier, where
+       a value near 0 can belong to either picture. A fetch waiting for the old
+       picture waits forever, and a fetch for the new picture that reads the
+       old picture's last count reads samples not yet written.
+     - high
+     - ``ref_progress`` counts modulo 2^16 from reset over all pictures.
+       Reference fetch keeps the count at which each picture began and
+       compares against it. No port is added.
+     - ``test=smoke`` with back-to-back pictures, the counts checked to run on
+       across the barrier (planned)
+   * - S3
+     - A row core raises valid for a header before it holds the whole
+       transfer. The header makes the transfer eligible, and the granted
+       transfer keeps the pipeline until its last beat, so a slot can last
+       about 2,000 cycles (one CTU at a row core's share of the rate) while
+       seven ports hold complete transfers.
+     - high
+     - A row core raises valid for a header only when it holds the whole
+       transfer. The block cannot enforce this, because holding whole
+       transfers at the ports would take about 594 kbit.
+     - ``test=stress``, whose row-core drivers offer a header only with the
+       whole transfer held (planned)
