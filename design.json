@@ -1,0 +1,53 @@
+{
+  "top": "ilf",
+  "files": [
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/handshake_cdc.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_64x64_1r1w.sv",
+    "rtl/read_hold.sv",
+    "rtl/luma_edge_filter.sv",
+    "rtl/chroma_edge_filter.sv",
+    "rtl/sao_lane.sv",
+    "rtl/row_port.sv",
+    "rtl/row_collect.sv",
+    "rtl/scheduler.sv",
+    "rtl/row_counters.sv",
+    "rtl/ahb_regs.sv",
+    "rtl/deblock_v.sv",
+    "rtl/strip_delay.sv",
+    "rtl/deblock_h.sv",
+    "rtl/line_store.sv",
+    "rtl/left_context.sv",
+    "rtl/sao.sv",
+    "rtl/axis_out.sv",
+    "rtl/ilf.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.952, "target_ns": 0.952},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "hresetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "ilf_tb",
+    "files": ["tb/ilf_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": null,
+    "plusargs": ["+case=tests/cases/s64_small"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/ilf_ref.py",
+  "macros": ["fakeram7_256x32", "fakeram_256x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/ilf_func.sdc"]},
+  "goal": {"figure": "ctu_cycles_at_16_lanes", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

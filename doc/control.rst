@@ -1,0 +1,403 @@
+Control units
+=============
+
+The control side moves whole transfers from the eight row ports into the
+filter pipeline, one port at a time, in the order that the lag rule and the
+oldest-row-first policy allow. It is made of the eight ``row_port``
+instances, the ``row_collect`` station chains, the ``scheduler``, the
+``row_counters`` and the ``ahb_regs`` register block, which is the only unit
+with logic on ``hclk``.
+
+Row ports
+---------
+
+Each port has a two-entry buffer at its pins (``g_entry[0]`` and
+``g_entry[1]``, one clock gate each) and a registered ``row<n>_ready``. Ready
+is high when the buffer can take one more beat in the next cycle and the
+port's pin state allows it, so a steady stream moves one beat a cycle. The
+head of the buffer is the port register that the scheduler waits on.
+
+The pin state follows the transfer at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Ready
+     - Left when
+   * - ``EXPECT_HEADER``
+     - buffer room
+     - a header is taken
+   * - ``WAIT_GRANT``
+     - low
+     - the scheduler grants the transfer
+   * - ``BLOCKS``
+     - buffer room
+     - the last block beat is taken
+
+A port takes a header whenever its buffer has room, whatever the other ports
+are doing, and then holds ready low until the transfer is granted. Block
+beats therefore move on one port only.
+
+The port counts the block beats of its transfer at the pins from its own
+expected position (k, r) and the picture configuration, so the last-beat
+pulse comes from the pin handshake and never waits for the pipeline. The
+window size is computed in two register stages after each position change.
+The first block beat after a change still sees the old size, which does no
+harm because every window is at least two blocks wide and two high. A header
+whose ``ctu_x`` or ``ctu_y`` differs from the expected position raises
+``header_error`` and is stored with the expected position in bits 15:0, so
+the pipeline and the slot descriptor see the transfer that the port expects.
+Only the row over 8 is stored, since port n carries rows n, n+8 and so on.
+
+After a reset ends, ``row<n>_ready`` stays low for two more cycles (the
+``alive_q`` flop and the ready register), and while the core domain is in
+reset ready is also gated with the reset itself, so that no beat is taken at
+an edge at which the reset is asserted.
+
+Turn on the collector
+^^^^^^^^^^^^^^^^^^^^^
+
+A granted port owns the collector (``owner_q``) until the last block of its
+transfer leaves the port buffer. It keeps the turn for its next transfer,
+with no idle cycle, when that header is taken at the pins before the last
+block has left and the transfer index is below ``limit``, the bound that the
+scheduler sends for the port's row. Otherwise it gives the turn back
+(``released``). The next transfer of a port in a new row never follows on,
+because a port moves to its next row only when the last slot of its current
+row has completed.
+
+Control signals between the units
+---------------------------------
+
+Every event from a port passes one register in ``row_collect`` on its way to
+the scheduler.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Description
+   * - ``header_waiting``
+     - ``row_port``
+     - level, a header waits for a grant and the port has no turn
+   * - ``last_beat``
+     - ``row_port``
+     - pulse, the last block beat was taken at the pins
+   * - ``header_taken``
+     - ``row_port``
+     - pulse, a header left the port buffer into the collector
+   * - ``last_pop``
+     - ``row_port``
+     - pulse, a last block beat left the port buffer
+   * - ``released``
+     - ``row_port``
+     - pulse, the port gave up its turn with that last block
+   * - ``header_error``
+     - ``row_port``
+     - pulse, the header position was not the expected one
+   * - ``grant``
+     - ``scheduler``
+     - pulse, the waiting header of that port may go
+   * - ``limit``
+     - ``scheduler``
+     - 9 bits, transfers of the port's row with a lower index are eligible
+   * - ``advance``
+     - ``row_collect``
+     - the chains and the port buffers move (``beat_ready``)
+   * - ``last_taken``
+     - ``row_collect``
+     - the pipeline takes a last block beat at this edge
+   * - ``header_loading``
+     - ``row_collect``
+     - a header reaches ``beat_data`` at this edge, with its position
+
+Collector
+---------
+
+The west chain runs from port 0 through the stations of ports 1, 2 and 3 to
+the corner, and the north chain from port 7 through 6, 5 and 4. Each station
+is one register of the 272-bit bus behind a clock gate, and a beat needs one
+to four stations to reach the corner (port 3 and port 4 one, port 0 and
+port 7 four). The ends of the two chains are merged by their valid bits and
+face the pipeline's input skid buffer directly. Because that buffer's ready
+comes from flops, it serves as the advance of every station and every port
+buffer, and no further buffer is needed at the corner.
+
+Only the owner offers beats. A new grant waits until the last beat of the
+previous owner has been taken by the pipeline, so the chains are empty and a
+station never sees its own port and its upstream neighbour at once.
+
+Scheduler
+---------
+
+State
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Content
+   * - ``row_group[n]``
+     - 6
+     - picture row held by port n, over 8 (``picture_row[n]`` is the row)
+   * - ``issued[n]``
+     - 9
+     - headers of that row taken into the collector
+   * - ``received[n]``
+     - 9
+     - last beats of that row taken at the pins
+   * - ``completed[n]``
+     - 9
+     - slots of that row whose last store write is done (``slot_written``)
+   * - ``threshold[n]``
+     - 9
+     - ``issued[n]`` + lag + 1
+   * - ``oldest_q``
+     - 3
+     - port that holds the oldest row of the picture
+   * - ``owner_valid_q``, ``owner_q``
+     - 1, 3
+     - port that holds the collector
+   * - ``tails_q``
+     - 3
+     - last beats popped and not yet taken by the pipeline
+   * - ``pick_valid_q``, ``pick_port_q``
+     - 1, 3
+     - the pick register
+
+A port changes rows (row + 8, counts cleared) in the cycle in which the last
+slot of its row completes, and not when its last beat drains. Until then its
+next header waits, because ``issued`` equals N.
+
+Eligibility and pick
+^^^^^^^^^^^^^^^^^^^^
+
+The waiting header of port n is eligible when the picture runs,
+``CTRL.enable`` is set, the port holds a row of the picture with fewer than N
+headers issued, the port is not the owner, and one of these holds: the row is
+0, the port of row r-1 holds a later row, or that port holds row r-1 and its
+``completed`` is at least ``threshold[n]``. The index of the waiting
+transfer is ``issued[n]``, which is up to date whenever the header can be
+eligible. ``received[n]`` is kept for the latency measurement and is not used
+in the compare.
+
+Rows of a picture always sit on consecutive ports from the port of the oldest
+row, because row r+1 cannot finish before row r has completed. The
+oldest-row-first policy is therefore a priority that rotates with
+``oldest_q``, which moves on when that port changes rows. The compare of all
+eight ports and the rotating priority load ``pick_valid_q`` and
+``pick_port_q`` in one cycle from the registered counters. The pick register
+is reloaded every cycle, so a pick is ready as soon as a header becomes
+eligible, long before the draining slot ends.
+
+``limit[n]`` is ``completed`` of the row above less the lag, or all
+transfers when the row above has finished or the row is 0, and 0 while the
+picture does not run or ``CTRL.enable`` is clear.
+
+Grant
+^^^^^
+
+The scheduler grants the pick when no port owns the collector and
+``tails_q`` is 0. ``owner_valid_q`` clears when the owner's ``released``
+arrives, and in that cycle the owner is no longer masked, so its own next
+header can win the following pick. ``tails_q`` counts last beats that have
+left a port but not reached the pipeline, so it reaches 0 only when the
+chains are empty. A take from the nearest station can arrive one cycle
+before its pop is counted, which makes the count pass through 7 for a cycle.
+
+Picture barrier
+^^^^^^^^^^^^^^^
+
+A picture starts when a START is pending, no picture runs, no port owns the
+collector, the chains are empty and ``pipe_empty`` is high. The pending
+configuration is copied into the ``cfg_*`` registers, every port counter is
+cleared and ``start_taken`` pulses. The picture ends at the
+``slot_output_done`` of the slot with both last flags, which pulses
+``picture_done``. Because the barrier waits for the last output beat, each
+``ref_progress<n>`` shows its full count before the next picture starts.
+
+Slot descriptor
+^^^^^^^^^^^^^^^
+
+The descriptor registers (``slot_row`` and the rest) load at the edge at which
+a header reaches ``beat_data``, from the position that the port wrote into
+bits 15:0 and the configuration. They are valid while the header beat is
+offered and hold until the next header arrives, so the pipeline may sample
+them when it takes the header.
+
+Row counters
+------------
+
+Each ``slot_output_done`` adds to the counter of the row above (core
+(r-1) mod 8) 0 for slot 0, 1 for slots 1 to N-2 and 2 for slot N-1, or 1 when
+N is 1. The last picture row adds the same amounts to its own core. In a
+picture of nine rows or more those own counts are collected in ``held_q``
+until the last slot of row R-8 has been output, which completes the count of
+row R-9, and are then added in the same cycle as that slot's own count. The
+registers update one cycle after the ``slot_output_done`` pulse, so with the
+pulse registered at the accepting edge of the last beat they update one
+cycle after that edge. The counters run modulo 2^16 from reset.
+
+Register block and clock crossings
+----------------------------------
+
+Crossings
+^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+     - Width
+   * - START and the configuration copy, hclk to core
+     - ``handshake_cdc`` (``u_start_cdc``)
+     - 31
+   * - SOFT_RESET, hclk to core
+     - ``handshake_cdc`` (``u_soft_reset_cdc``)
+     - 1
+   * - status snapshot, core to hclk
+     - ``handshake_cdc`` (``u_status_cdc``)
+     - 148
+   * - ``CTRL.enable`` and a written flag, hclk to core
+     - ``sync_2ff`` (``u_enable_sync``)
+     - 2
+   * - core domain in reset, with and without the soft reset, to hclk
+     - flop in the core domain, ``sync_2ff`` (``u_core_alive_sync``)
+     - 2
+   * - hclk domain in reset, to core
+     - reset synchronizer output, ``sync_2ff`` (``u_hclk_alive_sync``)
+     - 1
+
+``handshake_cdc`` sends one word with a request toggle and returns an
+acknowledge toggle. The word and a valid bit are held in the source until the
+acknowledge returns, and the destination takes them when the synchronized
+toggle changes. A reset of the source turns the toggle back to 0, which the
+destination sees as one more word. The valid bit is cleared by the same
+reset, so that word carries nothing and is dropped. While either side sees
+the other in reset it clears its own half, so both restart from 0. This
+relies on the minimum reset length of the specification: the far side must
+notice a reset before it ends.
+
+The status snapshot holds ``busy``, three event flags (picture started,
+picture done, header error), the core's picture count and the eight
+``ref_progress`` values. The core sends a new snapshot whenever the
+handshake is free. An event waits in its flag until a snapshot has taken it,
+so none is lost outside a reset. Counting the flops on the way, a round trip
+takes at most about 4.5 ``hclk`` cycles, which keeps ``STATUS``,
+``PIC_COUNT`` and ``FILTERED`` within 7.5 ``hclk`` cycles of the core
+domain. This was not measured.
+
+START and enable
+^^^^^^^^^^^^^^^^
+
+A START write copies the four configuration registers and sets
+``STATUS.armed``. The copy is sent once the start handshake is free, and the
+core domain derives W/4, H/4, N and R from it before it raises
+``start_pending``. ``armed`` clears when a snapshot reports that the picture
+started. A START while armed sets ``start_overrun``.
+
+After an ``hresetn`` alone, CTRL reads 0 again while a running picture must go
+on. The core domain therefore keeps its last enable until CTRL has been
+written after the reset, which the written flag in ``u_enable_sync`` tells
+it.
+
+AHB timing
+^^^^^^^^^^
+
+Accesses to holes, non-word or unaligned accesses and writes to read-only
+registers are known in the address phase and take the two-cycle ERROR. The
+value of a PIC_WIDTH, PIC_HEIGHT, CTU_SIZE or LAG write is known only in the
+data phase, and the AHB port delays leave no time for a path from ``hwdata``
+to ``hresp`` in the same cycle. These four writes therefore take one wait
+state, in which the value is checked, and then complete with OKAY or take
+the two-cycle ERROR. All other transfers complete with no wait state. Read
+data come from the registers through a multiplexer on the registered
+address, so a read right after a write sees the new value.
+
+Resets
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Core domain
+     - hclk domain
+   * - ``core_rst_n``
+     - all control state cleared, ready low
+     - armed, busy, PIC_COUNT and FILTERED cleared, start request dropped
+   * - SOFT_RESET write
+     - as ``core_rst_n`` for 16 cycles (``soft_reset_count_q``)
+     - as for ``core_rst_n``
+   * - ``hresetn``
+     - pending start dropped, enable kept, picture goes on
+     - all registers to reset values, ``irq`` low, ``hreadyout`` high
+
+The soft reset handshake is cleared by the pin reset alone, so the reset it
+starts does not clear the request that started it. In ``test_mode`` the soft
+reset is held off.
+
+Measurements
+------------
+
+The smoke bench ``tb/unit/ctrl_smoke_tb.sv`` runs the control units with a
+stand-in for the pipeline, which takes beats with random stalls and reports
+each slot written and output some cycles after its last beat. The row cores
+replay the case files with random gaps and now and then hold a header back
+for a long time. The bench checks the lag rule at every grant and follow-on,
+one port in a transfer with ready high, the slot descriptor against each
+header, the counters against the CTUs that are fully out after every slot,
+the final counts, ``FILTERED`` and ``INT_STATUS``, a few ERROR responses, and
+W1C and ``start_overrun``. It needs the wrappers, the five control units and
+a model of the library's clock-gating cell, and takes the case folder as
+``+case=tests/cases/NAME``. We ran it in the simulator with the library's own
+cell model and in Verilator with a behavioural stand-in for the cell.
+
+Other plusargs: ``+seed=N``, ``+steady`` (no gaps and no stalls),
+``+soft_reset``, ``+core_reset``, ``+hclk_reset``, ``+bad_header``,
+``+stall_row=9 +stall_col=9`` (one core stops before that transfer).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - cases s64_small, s64_17rows_lag1, s16_lag3, s32_partial, w4096, sao_edges
+     - pass
+   * - sustained_1080p with core 1 stopped before transfer 9 of row 9
+     - pass, the last row's counts are held back
+   * - soft reset, core reset and hclk reset in mid-picture
+     - pass
+   * - last block beat at the pins to ``u_scheduler.received[n]``
+     - 2 cycles (port register, station, counter)
+   * - idle cycles at the pipeline input, follow-on, steady traffic
+     - 0
+   * - idle cycles at the pipeline input, port change, steady traffic
+     - 3.75 on average, 5 at most (sustained_1080p)
+
+We checked that the bench fails with the lag compare one slot short, with
+the limit ignored on follow-on, and with the last row's hold-back removed
+(the last one only in the stopped-core run).
+
+Open points
+-----------
+
+- A port change leaves 2 to 5 idle cycles at the pipeline input, against one
+  cycle in the plan's throughput budget. The grant waits until the chains are
+  empty, and the path from the release through the station, the scheduler
+  and the grant register to the next port takes three of those cycles. With
+  row cores that always hold their next transfer the port changes once a CTU
+  row (0.12 cycle a CTU at 1920x1080), but a run that changes rows at every
+  slot would cost about 4 cycles a slot.
+- The descriptor registers load when the header reaches ``beat_data``, one
+  cycle before the pipeline takes it when the pipeline waits. Measured from
+  ``u_scheduler.slot_row``, the line-store read path therefore counts one
+  cycle more than from the take of the header.
+- The bench does not drive the pipeline units, so output timing, the
+  ``slot_written`` and ``slot_output_done`` timing and the line-store ordering
+  were not checked here.
