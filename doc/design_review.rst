@@ -95,8 +95,8 @@ None of the runs below has passed yet, so each is marked planned.
        complete a handshake at the first edge of the reset.
      - medium
      - While a reset is asserted every clock-gate enable is forced on,
-       ``row<n>_ready`` and ``m_axis_tvalid`` are held low, and the registered
-       tready resets to ready.
+       ``row<n>_ready`` and ``m_axis_tvalid`` are held low, and the output
+       buffer uses ``m_axis_tready`` without a registered copy.
      - ``test=reset_core``, core reset alone in mid-traffic with tready low,
        then an access on every port in the first cycle after it (planned)
    * - R7

@@ -65,12 +65,15 @@ A reset of one domain alone does the following.
   ``ref_progress<n>`` are not disturbed. Status and picture-done events of the
   core domain that occur while ``hresetn`` is asserted are lost. ``STATUS``,
   ``PIC_COUNT`` and ``FILTERED`` read 0 during the reset and show the core
-  domain's values again within eight ``hclk`` cycles after it ends.
+  domain's values again within eight ``hclk`` cycles after it ends. The core
+  domain keeps the enable it last received, so ``CTRL.enable`` reads 0 while
+  the core still grants transfers, until software writes ``CTRL`` again.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``row<n>_ready`` is low while the core domain is in reset, and ``hreadyout``
 is high with no transfer taken while the ``hclk`` domain is in reset. The
-registered ``m_axis_tready`` resets to ready.
+output buffer uses ``m_axis_tready`` directly, with no registered copy, and
+``m_axis_tvalid`` is low in reset, so no beat moves on the stream then.
 
 In scan test (``test_mode`` = 1) both reset synchronizers are bypassed and
 every clock gate is forced open.
@@ -457,8 +460,11 @@ aligned addresses are accepted. An access to a hole, a non-word or unaligned
 access, a write to a read-only register, and a write of an illegal value all
 take the two-cycle ERROR response (``hreadyout`` low with ``hresp`` high, then
 both high) and change nothing. Reads of write-only registers return 0 with
-OKAY. Every other transfer completes with zero wait states. IDLE and BUSY
-transfers get OKAY and do nothing.
+OKAY. A write to PIC_WIDTH, PIC_HEIGHT, CTU_SIZE or LAG takes one wait state
+while its value is checked, then completes with OKAY or the two-cycle ERROR,
+because the write data arrive only in the data phase. Every other transfer
+completes with zero wait states. IDLE and BUSY transfers get OKAY and do
+nothing.
 
 .. list-table::
    :header-rows: 1

@@ -429,7 +429,8 @@ other flops have a synchronous reset or none, because the ASAP7 scan flops
 have no asynchronous reset. While the core domain is in reset every
 clock-gate enable is forced on, so gated flops see the synchronous reset even
 with ``m_axis_tready`` low. The row ports hold ready low, ``m_axis_tvalid`` is
-low, and the registered ``m_axis_tready`` resets to ready. What a reset of one
+low, and since the output buffer uses ``m_axis_tready`` directly no beat can
+move on the stream at the first edge of a reset. What a reset of one
 domain alone does at the ports is given in the interface notes.
 
 Each domain learns that the other is in reset through three flops and then
