@@ -1,0 +1,16 @@
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 8
+
+SYNTH = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
+PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
+SIM = poppy sim
+EQUIV = eqcheck --config
+
+# $(call synthesize,OUT_DIR,SDC,SOURCES)
+synthesize = $(SYNTH) $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+
+# $(call place_and_route,SCRIPT,LOG)
+place_and_route = $(PNR) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
+# $(call simulate,FILES,TOP,PARAMETERS,PLUSARGS)
+simulate = $(SIM) $(1) --top $(2) $(foreach parameter,$(3),-G $(parameter)) --seed 1 $(4)
