@@ -47,7 +47,7 @@
   "model": "model/ilf_ref.py",
   "macros": ["fakeram7_256x32", "fakeram_256x64", "fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/ilf_func.sdc"]},
+  "flow": {"config": null, "sdc": ["constraints/ilf.sdc"]},
   "goal": {"figure": "ctu_cycles_at_16_lanes", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,68 @@
+source flow/settings.tcl
+
+set build_dir build/ilf
+if {[info exists ::env(FLOW_BUILD)]} {
+    set build_dir $::env(FLOW_BUILD)
+}
+file mkdir $build_dir/reports
+
+proc read_views {with_lef} {
+    global platform vt_flavours macro_masters
+    set lib_dir $platform/lib/NLDM
+
+    if {$with_lef} {
+        read_lef $platform/lef/asap7_tech_1x_201209.lef
+        foreach vt $vt_flavours {
+            read_lef $platform/lef/asap7sc7p5t_28_[string map {VT {}} $vt]_1x_220121a.lef
+        }
+        foreach macro $macro_masters {
+            read_lef $platform/lef/$macro.lef
+        }
+    }
+
+    # Slow corner only: placement repairs setup, and hold waits for the clock tree.
+    foreach vt $vt_flavours {
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+        foreach group {AO OA SIMPLE} {
+            read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+        }
+    }
+    foreach macro $macro_masters {
+        read_liberty $lib_dir/$macro.lib
+    }
+}
+
+proc read_stage {name} {
+    global build_dir
+    read_views 0
+    read_db $build_dir/$name.odb
+    read_sdc constraints/ilf.sdc
+    source $::platform/setRC.tcl
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
+}
+
+proc write_stage {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+}
+
+# {width height notch_x notch_y} of the L, read back from the die polygon.
+proc outline {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach point [[$block getDieAreaPolygon] getPoints] {
+        lassign $point x y
+        lappend xs [expr {double($x) / $dbu}]
+        lappend ys [expr {double($y) / $dbu}]
+    }
+    set xs [lsort -real -unique $xs]
+    set ys [lsort -real -unique $ys]
+    if {[llength $xs] != 3 || [llength $ys] != 3} {
+        error "the die is not an L with one notch"
+    }
+    list [lindex $xs 2] [lindex $ys 2] [lindex $xs 1] [lindex $ys 1]
+}

@@ -1,0 +1,60 @@
+# PLATFORM
+set platform $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set macro_masters {fakeram7_256x32 fakeram_256x64 fakeregfile_64x64}
+set vt_flavours {RVT LVT SLVT}
+
+# FLOORPLAN
+set target_utilization 0.60
+set box_aspect 1.2                ;# bounding box width over height
+set notch_width_share 0.4         ;# southeast notch for the frame-store writer
+set notch_height_share 0.5
+set core_margin 1.08              ;# four rows between die and core
+# Empty until RTL freeze, then {width height} of the bounding box, so that later
+# netlists keep the outline.
+set frozen_outline {}
+
+# MACROS
+set macro_channel 4.0             ;# routing and hold-buffer room on each macro's pin side
+set macro_halo 0.54               ;# rows cut back around macros
+set west_strip 30.0               ;# row ports 0-3 and the AHB-Lite slave, west of the luma store
+set north_strip 13.0              ;# row ports 4-7 along the north edge
+set east_strip 10.0               ;# row counters along the upper arm's east edge
+set notch_strip 10.0              ;# output stream along the notch's north-facing edge
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25               ;# sign-off allows 30 um from a tap along both wells
+
+# PINS
+set pin_layer_vertical_edges M4
+set pin_layer_horizontal_edges M5
+set pin_corner_keepout 2.0
+set pin_width 0.024
+set pin_length 0.084
+set notch_pin_gap 0.1             ;# pins touching the notch edge are router shorts
+
+# ROUTING LAYERS
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# POWER GRID
+set rail_width 0.018
+set rail_strap_width 0.12         ;# M5
+set rail_strap_pitch 10.8
+set strap_width 1.2
+set strap_pitch_m8 10.8           ;# every SRAM is crossed by at least two straps of each supply
+set strap_pitch_m9 21.6
+set macro_strap_width 0.12
+set macro_strap_pitch 2.0
+
+# SCAN
+set core_chains 15
+set ahb_chains 1
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# PLACEMENT
+set place_density 0.62
+set stitch_density 0.62
