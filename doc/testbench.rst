@@ -1,0 +1,288 @@
+Testbench
+=========
+
+The top-level testbench ``ilf_tb`` plays the eight row cores, the frame-store
+writer and the AHB-Lite master around one instance of ``ilf`` (named ``dut``),
+and checks what the interface specification fixes at the ports and registers.
+It was written from that specification and the case-file format alone, so it
+knows nothing of the units inside the block. It reads the reference-model
+cases under ``tests/cases/``, replays their pictures as often as a run asks,
+and compares every output sample with ``expected.hex``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``tb/ilf_tb_pkg.sv``
+     - Picture geometry (transfer windows, slot rectangles), register map,
+       random numbers and the error count.
+   * - ``tb/ilf_tb_row_core.sv``
+     - One row core. It replays its port's beats with the gaps and delays a
+       run asks for.
+   * - ``tb/ilf_tb_stream_check.sv``
+     - Scoreboard of the output stream, the grant rules seen at the row ports,
+       and a model of ``ref_progress<n>``.
+   * - ``tb/ilf_tb.sv``
+     - Clocks, resets, the AHB master with a second subordinate on the bus,
+       the register model and the tests.
+
+A run ends with ``BENCH PASS`` as its last line only when no check failed.
+Otherwise it prints every failure as an ``ERROR`` line (the first 25 in
+full), then ``BENCH FAIL`` with the first failure, and raises one
+``$error``. A run stops early after 50 errors, when the output stops moving
+for 30,000 core cycles, or when it passes a cycle limit set from the case
+size.
+
+Running
+-------
+
+``make bench`` builds the bench once with Verilator, with the options that
+sign-off uses, and runs it once for each entry of ``bench.plusargs`` in
+``design.json``, adding ``+period_ns`` of the first clock. ``make
+bench-sim`` repeats the same runs in the simulator, four-state. Logs go to
+``build/bench/``. Both simulators give the same cycle counts, because each
+process draws from its own xorshift generator seeded from ``+seed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Meaning
+   * - ``+test=NAME``
+     - ``stream`` (default), ``workload``, ``ahb``, ``core_reset``,
+       ``hreset``, ``reset_min`` or ``stress``.
+   * - ``+case=DIR``
+     - Case folder, relative to the project root.
+   * - ``+seed=N``
+     - Seed of every random choice, and of the ``hclk`` phase.
+   * - ``+period_ns=X``
+     - ``core_clk`` period; ``hclk`` is 2.5 ns.
+   * - ``+repeat=N``
+     - Replays of the case's pictures, back to back.
+   * - ``+gaps=P``, ``+gap_max=N``
+     - Percent of row-port beats followed by a gap of 1 to N cycles.
+   * - ``+last_gaps=P``
+     - Percent of transfers with a gap of up to 4N cycles before their last
+       beat.
+   * - ``+stalls=P``, ``+stall_max=N``
+     - Percent of cycles that start a ``m_axis_tready`` stall of up to N
+       cycles.
+   * - ``+last_stalls=P``, ``+last_stall_max=N``
+     - Percent chance of a stall of up to N cycles while a slot's last three
+       beats are due.
+   * - ``+delay_max=N``
+     - Idle cycles before each header, up to N, on every port.
+   * - ``+slow=MASK``, ``+slow_max=N``
+     - The same delay, up to N, on the ports of the hex mask.
+   * - ``+lag=N``
+     - Schedules the case with another ``LAG``. The filtered samples do not
+       depend on it.
+   * - ``+bad_header=N``
+     - Corrupts ``ctu_x`` of transfer N of port 0.
+   * - ``+config_noise=1``
+     - Writes other legal picture sizes, CTU sizes and lags while pictures
+       run and while one is armed.
+   * - ``+enable_toggle=1``
+     - Clears ``CTRL.enable`` now and then for a while.
+
+``stress`` sets heavy defaults for the gap, stall, delay, noise and enable
+options (50% gaps, 40% stalls, 60% stalls at slot ends of up to 30 cycles),
+which other plusargs may still change.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Plusargs
+     - Covers
+     - Finding
+   * - 1
+     - ``+test=stream +case=tests/cases/s64_small +repeat=2 +gaps=30
+       +stalls=30 +seed=1``
+     - Four pictures back to back, random gaps on every port and random
+       stalls.
+     - R4, R7
+   * - 2
+     - ``+test=stream +case=tests/cases/s16_lag3 +lag=1 +slow=2
+       +slow_max=400 +gaps=10 +stalls=10 +seed=2``
+     - 17 rows of 17 CTUs at lag 1 with port 1 (rows 1 and 9) slow. Row 16
+       then completes CTUs before row 9 has completed row 8, and core 0 must
+       hold their counts back.
+     - R2, R4
+   * - 3
+     - ``+test=stream +case=tests/cases/s16_lag3 +slow=1 +slow_max=300
+       +gaps=10 +stalls=10 +seed=3``
+     - 17 rows at lag 3 with port 0 (rows 0, 8, 16) slow, so row 9 waits
+       for row 8.
+     - R2
+   * - 4
+     - ``+test=stream +case=tests/cases/s64_17rows_lag1 +slow=1
+       +slow_max=600 +stalls=10 +seed=4``
+     - The same at 64x64 and lag 1.
+     - R2
+   * - 5
+     - ``+test=stream +case=tests/cases/w4096 +gaps=10 +stalls=10 +seed=5``
+     - A 4096-wide row of 64 CTUs, the full line-store width.
+     - R7
+   * - 6
+     - ``+test=stream +case=tests/cases/sao_edges +gaps=20 +stalls=20
+       +seed=6``
+     - Six pictures with SAO edge classes and changing SAO and slice fields
+       at every CTU edge.
+     - R1, R5, R9
+   * - 7
+     - ``+test=workload +case=tests/cases/sustained_1080p +seed=7``
+     - One 1920x1080 picture with no gap and no stall. Prints the throughput
+       figures.
+     - R3
+   * - 8
+     - ``+test=ahb +case=tests/cases/s64_small +seed=8``
+     - Register map, responses, interrupts, ``START`` while armed, and a
+       wrong header.
+     -
+   * - 9
+     - ``+test=core_reset +case=tests/cases/s64_small +gaps=20 +stalls=20
+       +seed=9``
+     - ``core_rst_n`` and ``SOFT_RESET`` in mid-traffic with the stream
+       stalled, and accesses in the first cycle after.
+     - R6
+   * - 10
+     - ``+test=hreset +case=tests/cases/s64_small +gaps=20 +stalls=20
+       +seed=10``
+     - ``hresetn`` in mid-traffic with a ``START`` armed, a write in the
+       first cycle after, and a picture that ends while ``hresetn`` is low.
+     - R6
+   * - 11
+     - ``+test=reset_min +case=tests/cases/s64_small +seed=11``
+     - Both resets at their minimum length from power-up, each alone and
+       both together from a state left by traffic, and each across every
+       core cycle of the ``START`` crossing.
+     - R6
+   * - 12
+     - ``+test=stress +case=tests/cases/s32_partial +seed=12``
+     - Partial CTUs with heavy gaps, stalls around slot ends and before last
+       beats, ``CTRL.enable`` toggling and configuration writes during
+       pictures.
+     - R7, R8
+
+R8 is measured by the latency bench on the final netlist. Run 12 only gives
+the stalls around last beats at the ports. All twelve runs take about 11 s of
+processor time on the RTL in Verilator, of which the 1080p picture takes
+3.5 s, and the build about a minute.
+
+How the checks work
+-------------------
+
+Output blocks
+^^^^^^^^^^^^^
+
+A transfer counts as granted when its first block beat moves, because a port
+may take a header before the scheduler picks it. Each grant pushes its slot
+onto a queue. The pipeline keeps order, so the output is the queued slots in
+turn, each a rectangle of block positions in raster order. For every beat
+the checker compares ``bx`` and ``by``, the picture-start flag (set on
+block 0, 0 alone), ``tlast`` (set on the slot's last beat alone), ``tkeep``,
+the zero pad bits and all 240 sample bits with ``expected.hex``. A beat with
+no slot queued fails, which also catches stale beats after a reset. A
+picture is complete when all N x R slots have ended, and its beat count must
+equal its block count.
+
+While ``m_axis_tvalid`` is high and ``m_axis_tready`` low, the next edge must
+show the same beat, unless a reset intervenes.
+
+Grants
+^^^^^^
+
+* Ports that have taken a header and not yet drained it may have at most one
+  ``row<n>_ready`` high between them, and no block beat moves on a port while
+  another port drains.
+* Transfer j of row r > 0 must be granted after the edge that accepted the
+  last beat of row r-1's slot min(j + lag, N-1).
+* The first grant of a picture must be row 0, transfer 0, after the last beat
+  of the previous picture and after a ``START`` write that armed it.
+* No grant may come more than 40 ns after ``CTRL.enable`` was written 0.
+* When the grant moves to another port, no port may hold a header of an older
+  row whose transfer was eligible 16 cycles before the previous grant. The
+  margin keeps the check to cases where the scheduler's pick certainly saw
+  the older row.
+
+Row counters
+^^^^^^^^^^^^
+
+The checker counts CTUs for each core as the interface specification's
+section on row counters gives them. The slot of transfer c+1 of row r+1
+completes CTU (r, c), the last slot of a row also completes CTU N-1, and the
+last picture row's own slots count its CTUs, held back until row R-9 is
+complete. Every cycle, ``ref_progress<n>`` must equal the count of two edges
+earlier, which is the register one cycle after the accepting edge. After a
+core reset the expected counts are zero.
+
+Resets
+^^^^^^
+
+At every ``core_clk`` edge with ``core_rst_n`` low, and at the four edges
+after it rises, every ``row<n>_ready`` and ``m_axis_tvalid`` must be low.
+Every row core keeps its first header offered through the reset, so a port
+that takes it fails. At every ``hclk`` edge with ``hresetn`` low,
+``hreadyout`` must be high and ``hresp`` low, and from the second edge ``irq``
+low. The bench drives reset pins away from the edges of their own clock.
+
+``SOFT_RESET`` gives no pin to watch. The run stalls the stream, clears the
+row cores and writes the register, then requires a stretch of 16 cycles in
+which no port is ready and ``m_axis_tvalid`` is low. The stream was stalled
+with a beat waiting, so only the reset can lower ``m_axis_tvalid``.
+
+Registers
+^^^^^^^^^
+
+The bench keeps a model of the read-write registers and judges every
+transfer where its data phase ends. OKAY takes no wait state and ERROR the
+two cycles of the specification. A word write to ``PIC_WIDTH``,
+``PIC_HEIGHT``, ``CTU_SIZE`` or ``LAG`` must take its one wait state with
+``hresp`` low first. The synchronized copies are checked against what the
+bench saw at the ports, with a window of 11 ``hclk`` cycles (eight of lag,
+the read itself and margin):
+
+* ``FILTEREDn`` must read a value that ``ref_progress<n>`` held in the window.
+* ``PIC_COUNT`` must count the pictures since the last core reset.
+* ``STATUS.busy`` must be 1 while a picture has been granted for longer than
+  the window, and 0 when no picture is running or armed.
+* ``STATUS.armed`` must be 1 while a second ``START`` waits behind a running
+  picture, and 0 when the running picture's own ``START`` is the last one.
+* ``INT_STATUS.header_error`` and ``start_overrun`` must stay clear unless the
+  run caused them.
+
+In the ``ahb`` run the clear of ``picture_done`` moves one ``hclk`` cycle
+later in each of twelve pictures, and ``irq`` must rise after every picture.
+One of those clears meets the event in its own cycle, where the bit must stay
+set.
+
+Throughput
+^^^^^^^^^^
+
+``FIGURE ctu_cycles`` is the number of core cycles from the first row-port
+beat accepted after the ``START`` write to the last output beat, divided by
+the luma area in 64x64 units (506.25 CTUs for 1920x1080). ``FIGURE lanes``
+prints ``LANES`` of the bench package, which equals the design's default of
+16. A bench may not look inside the block, so a run with another ``LANES``
+would have to change both. The run also prints ``FIGURE cycles`` and the
+start and end of the measured stretch in ns.
+
+Not checked
+-----------
+
+* The draining port keeping its grant. No port timing says how early the
+  next header must be there for the scheduler to count it eligible.
+* Line-store and deblocked-above writes. The lag check sees only the output,
+  which the specification requires as well.
+* A reset that lands exactly on a clock edge. The bench avoids such edges so
+  that both simulators order events alike.
+* Scan and ``test_mode``, which are held at 0. The scan shift simulation
+  covers them.
+* The two fixed latencies, which the latency bench measures.
+* When row cores must be cleared around ``SOFT_RESET``. The specification
+  leaves this to software, and the bench clears them at the write.

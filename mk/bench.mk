@@ -1,0 +1,51 @@
+# TOP-LEVEL TESTBENCH
+# The bench is built once by Verilator from the design's files, with the options sign-off uses, and runs
+# once for each plusargs entry of design.json with the first clock's period added last. bench-sim repeats
+# the runs in the simulator through tools/sim.mk. A run passes when its log has BENCH PASS and no failure.
+
+VERILATOR ?= verilator
+PYTHON ?= python3
+BENCH_BUILD ?= build/bench
+BENCH_JOBS ?= 4
+BENCH_MODELS := $(wildcard models/*.sv)
+BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
+
+.PHONY: bench bench-sim
+
+# File list and runs, from design.json
+$(BENCH_BUILD)/sources.f $(BENCH_BUILD)/runs.txt: design.json
+	mkdir -p $(BENCH_BUILD)
+	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); bench = design["bench"]; \
+		open(sys.argv[1], "w").write("\n".join(sys.argv[3:] + design["files"] + bench["files"]) + "\n"); \
+		period = " +period_ns=%g" % design["clocks"][0]["period_ns"]; \
+		open(sys.argv[2], "w").write("".join(run + period + "\n" for run in bench.get("plusargs") or [""]))' \
+		$(BENCH_BUILD)/sources.f $(BENCH_BUILD)/runs.txt $(BENCH_MODELS)
+
+$(BENCH_BUILD)/obj/bench: $(BENCH_BUILD)/sources.f $(wildcard rtl/*.sv tb/*.sv models/*.sv)
+	$(VERILATOR) --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		--x-initial unique --x-assign unique --top-module $(BENCH_TOP) -f $< --Mdir $(@D) -o bench \
+		> $(BENCH_BUILD)/build.log 2>&1 || { grep -A4 '%Error' $(BENCH_BUILD)/build.log | head -20; exit 1; }
+	MAKEFLAGS= make -s -C $(@D) -f V$(BENCH_TOP).mk -j $(BENCH_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+		>> $(BENCH_BUILD)/build.log 2>&1 || { tail -20 $(BENCH_BUILD)/build.log; exit 1; }
+
+bench: $(BENCH_BUILD)/obj/bench $(BENCH_BUILD)/runs.txt
+	@failed=0; number=0; \
+	while read -r run; do \
+		number=$$((number + 1)); log=$(BENCH_BUILD)/run$$number.log; \
+		$(BENCH_BUILD)/obj/bench +verilator+seed+1 $$run > $$log 2>&1; \
+		if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL\|%Error' $$log; then verdict=PASS; \
+		else verdict=FAIL; failed=$$((failed + 1)); fi; \
+		seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \
+		echo "$$verdict $${seconds:-?} s  $$run"; \
+		test $$verdict = PASS || grep -m3 '^ERROR\|%Error' $$log; \
+	done < $(BENCH_BUILD)/runs.txt; \
+	echo "$$failed of $$number runs failed"; test $$failed -eq 0
+
+bench-sim: $(BENCH_BUILD)/sources.f $(BENCH_BUILD)/runs.txt
+	@failed=0; number=0; \
+	while read -r run; do \
+		number=$$((number + 1)); echo "run $$number: $$run"; \
+		if ( $(call sim_four_state,$(BENCH_TOP),$(BENCH_BUILD)/sim$$number.log,$$(cat $(BENCH_BUILD)/sources.f),,,$$run) ); \
+		then :; else failed=$$((failed + 1)); fi; \
+	done < $(BENCH_BUILD)/runs.txt; \
+	echo "$$failed of $$number runs failed"; test $$failed -eq 0
