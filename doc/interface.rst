@@ -441,9 +441,10 @@ Scheduling rules seen at the ports
 * One row port drains at a time. After a port has taken a header, its
   ``row<n>_ready`` stays low until the scheduler grants that transfer, so
   block beats of two ports never move in the same cycle.
-* Transfer c+1 of row r (c+1 < N) is granted only when row r-1 has output
-  and written everything of its slot ``c + lag + 1`` (or has finished its
-  row), where ``lag`` is the ``LAG`` register. Transfer 0 of row r needs
+* Transfer c+1 of row r (c+1 < N) is granted only when row r-1 has written
+  everything of its slot ``c + lag + 1`` to the stores and that slot's last
+  beat has been accepted on the stream (or row r-1 has finished its row),
+  where ``lag`` is the ``LAG`` register. Transfer 0 of row r needs
   row r-1's slot ``lag`` in the same way. Row 0 has no such condition.
 * Among eligible transfers the oldest CTU row wins. The draining port keeps
   its grant for its next transfer when that is eligible.
@@ -593,10 +594,22 @@ Configuration during a picture
 
 START and the picture barrier
   The core domain takes the armed request when no picture is running, and
-  ``STATUS.armed`` clears within eight ``hclk`` cycles after that.
-  ``STATUS.busy`` rises within eight ``hclk`` cycles of the picture's start
-  and falls within eight ``hclk`` cycles after its last beat.
-  ``INT_STATUS.picture_done`` sets when ``busy`` falls.
+  ``STATUS.armed`` clears within eight ``hclk`` cycles after that. A START
+  is taken whether or not ``CTRL.enable`` is set; the picture then waits for
+  the enable. ``STATUS.busy`` rises within eight ``hclk`` cycles of the
+  picture's start and falls within eight ``hclk`` cycles after its last beat,
+  unless the next picture is already armed, in which case it may stay high.
+  ``INT_STATUS.picture_done`` sets once for every picture whose last beat is
+  accepted, and ``PIC_COUNT`` counts it.
+
+Access right after ``hresetn``
+  A transfer whose address phase falls in the first ``hclk`` cycle after
+  ``hresetn`` rises, while the synchronizer still holds the reset, is not
+  taken. It gets OKAY with no wait state and changes nothing.
+
+Non-word accesses to checked registers
+  A non-word or unaligned write to PIC_WIDTH, PIC_HEIGHT, CTU_SIZE or LAG
+  gets the ERROR response without the value-check wait state.
 
 Status and counter reads
   ``STATUS``, ``PIC_COUNT`` and ``FILTEREDn`` are synchronized copies and may
