@@ -11,13 +11,36 @@ with logic on ``hclk``.
 Row ports
 ---------
 
-Each port has a two-entry buffer at its pins (``g_entry[0]`` and
-``g_entry[1]``, one clock gate each) and a registered ``row<n>_ready``. Ready
-is high when the buffer can take one more beat in the next cycle and the
-port's pin state allows it, so a steady stream moves one beat a cycle. The
-head of the buffer is the port register that the scheduler waits on.
+Each port has two entries at its pins (``g_entry[0]`` and ``g_entry[1]``,
+one clock gate each). Every row-port input goes straight into an entry
+register, with no logic in front of it, and ``row<n>_ready`` comes straight
+from the flop ``ready_q``. The clock-gate enables are flops too
+(``write_q``), loaded together with ``ready_q``.
 
-The pin state follows the transfer at the pins.
+Because ready is registered and the pins go straight into registers, the
+port cannot look at ``row<n>_valid`` before the edge. We therefore write an
+entry at every edge at which ready is high, whether a beat comes or not, and
+the two entries take turns. The entry's valid bit then tells, in the next
+cycle, whether a beat was taken. That cycle is the beat's arrival, and all
+tracking below works on arrivals. An entry that was written with valid low
+is simply free again.
+
+Ready is set for the next edge when all of these hold:
+
+* the entry that the next edge writes is free, counting a pop at this edge
+  but not one at the next,
+* the pin state after this cycle's arrival is not ``WAIT_GRANT``,
+* a header that may be taken at this edge will follow on, or none can be
+  taken (the pin state expects a block, or ready is low now),
+* the core domain is out of reset after this edge (``rst_next_n``).
+
+A steady stream moves one beat a cycle, because a beat that arrives can pop
+in its arrival cycle. When the pipeline stops, the two entries catch the
+beat taken at that edge and the one before it. A port that waits for a header
+it may not follow on with drops ready for one cycle after each edge at which
+it was high, so such a header is taken at most one cycle later.
+
+The pin state follows the transfer at the pins, one cycle behind them.
 
 .. list-table::
    :header-rows: 1
@@ -26,46 +49,74 @@ The pin state follows the transfer at the pins.
      - Ready
      - Left when
    * - ``EXPECT_HEADER``
-     - buffer room
-     - a header is taken
+     - entry free
+     - a header arrives
    * - ``WAIT_GRANT``
      - low
      - the scheduler grants the transfer
    * - ``BLOCKS``
-     - buffer room
-     - the last block beat is taken
+     - entry free
+     - the last block beat arrives
 
-A port takes a header whenever its buffer has room, whatever the other ports
-are doing, and then holds ready low until the transfer is granted. Block
-beats therefore move on one port only.
+A port takes a header whenever it has room, whatever the other ports are
+doing, and then holds ready low until the transfer is granted. Block beats
+therefore move on one port only.
 
-The port counts the block beats of its transfer at the pins from its own
-expected position (k, r) and the picture configuration, so the last-beat
-pulse comes from the pin handshake and never waits for the pipeline. The
-window size is computed in two register stages after each position change.
-The first block beat after a change still sees the old size, which does no
-harm because every window is at least two blocks wide and two high. A header
-whose ``ctu_x`` or ``ctu_y`` differs from the expected position raises
-``header_error`` and is stored with the expected position in bits 15:0, so
-the pipeline and the slot descriptor see the transfer that the port expects.
+The port counts the block beats of its transfer from its own expected
+position (k, r) and the picture configuration. The last-beat pulse comes
+from the arrival, one cycle after the pin handshake, and never waits for the
+pipeline. The window size is computed in two register stages after each
+position change. The first block beat after a change still sees the old
+size, which does no harm because every window is at least two blocks wide
+and two high. A header whose ``ctu_x`` or ``ctu_y`` differs from the
+expected position raises ``header_error``. The entry keeps the header as it
+came, and the port puts the expected position into bits 15:0 when it offers
+the header, so the pipeline and the slot descriptor see the transfer that
+the port expects. The position cannot move on before the header has left,
+because a transfer has at least four blocks and the entries hold two beats.
 Only the row over 8 is stored, since port n carries rows n, n+8 and so on.
 
+Reset at the ports
+^^^^^^^^^^^^^^^^^^
+
+The core domain takes its reset from the register ``core_reset_q`` in
+``ahb_regs``, one edge after the synchronized pin reset and the soft reset.
+Its input, ``core_reset_next_n``, goes to the ports and to ``axis_out``,
+where it is folded into the D input of ``ready_q`` and of the stream's valid
+flop. Both flops are therefore low at every edge at which the logic behind
+them is in reset.
+
+The first edge of a pin reset needs care. ``core_rst_n`` falls at any time,
+and the synchronizer output falls with it, but a flop can only follow at the
+next ``core_clk`` edge. At that first edge ``row<n>_ready`` and
+``m_axis_tvalid`` still show the values of the cycle before, so a beat may
+move at the pins. The core domain is not in reset yet at that edge, so the
+port or the output buffer takes the beat as usual. From the next edge on the
+domain is in reset, the beat is dropped with the rest of the picture, and
+both outputs are low. The row cores restart the picture after a new START in
+any case. The soft reset is synchronous, so ready and valid are already low
+at its first edge.
+
 After a reset ends, ``row<n>_ready`` stays low for two more cycles (the
-``alive_q`` flop and the ready register), and while the core domain is in
-reset ready is also gated with the reset itself, so that no beat is taken at
-an edge at which the reset is asserted.
+``core_reset_q`` register and the ready register).
 
 Turn on the collector
 ^^^^^^^^^^^^^^^^^^^^^
 
 A granted port owns the collector (``owner_q``) until the last block of its
-transfer leaves the port buffer. It keeps the turn for its next transfer,
-with no idle cycle, when that header is taken at the pins before the last
-block has left and the transfer index is below ``limit``, the bound that the
-scheduler sends for the port's row. Otherwise it gives the turn back
-(``released``). The next transfer of a port in a new row never follows on,
-because a port moves to its next row only when the last slot of its current
-row has completed.
+transfer leaves the port entries. It keeps the turn for its next transfer,
+with no idle cycle, when that header is taken at the pins no later than the
+edge at which the last block leaves and the transfer index is below
+``limit``, the bound that the scheduler sends for the port's row. Otherwise
+it gives the turn back (``released``). A header taken at that same edge
+arrives only in the next cycle, so when one may come and may follow on, the
+port holds its turn one cycle longer (``release_pending_q``) and gives it
+back then if none came. The follow-on decision is registered in
+``follow_q`` at the edge that takes the header, from the same terms that set
+ready, so a header that does not follow on never has a block taken behind
+it. The next transfer of a port in a new row never follows on, because a
+port moves to its next row only when the last slot of its current row has
+completed.
 
 Control signals between the units
 ---------------------------------
@@ -84,16 +135,16 @@ the scheduler.
      - level, a header waits for a grant and the port has no turn
    * - ``last_beat``
      - ``row_port``
-     - pulse, the last block beat was taken at the pins
+     - pulse, the last block beat arrived (one cycle after the pins took it)
    * - ``header_taken``
      - ``row_port``
-     - pulse, a header left the port buffer into the collector
+     - pulse, a header left the port entries into the collector
    * - ``last_pop``
      - ``row_port``
-     - pulse, a last block beat left the port buffer
+     - pulse, a last block beat left the port entries
    * - ``released``
      - ``row_port``
-     - pulse, the port gave up its turn with that last block
+     - pulse, the port gave up its turn, with its last block or one cycle later
    * - ``header_error``
      - ``row_port``
      - pulse, the header position was not the expected one
@@ -105,7 +156,7 @@ the scheduler.
      - 9 bits, transfers of the port's row with a lower index are eligible
    * - ``advance``
      - ``row_collect``
-     - the chains and the port buffers move (``beat_ready``)
+     - the chains and the port entries move (``beat_ready``)
    * - ``last_taken``
      - ``row_collect``
      - the pipeline takes a last block beat at this edge
@@ -122,8 +173,8 @@ is one register of the 272-bit bus behind a clock gate, and a beat needs one
 to four stations to reach the corner (port 3 and port 4 one, port 0 and
 port 7 four). The ends of the two chains are merged by their valid bits and
 face the pipeline's input skid buffer directly. Because that buffer's ready
-comes from flops, it serves as the advance of every station and every port
-buffer, and no further buffer is needed at the corner.
+comes from flops, it serves as the advance of every station and of the port
+entries, and no further buffer is needed at the corner.
 
 Only the owner offers beats. A new grant waits until the last beat of the
 previous owner has been taken by the pipeline, so the chains are empty and a
@@ -171,7 +222,10 @@ State
 
 A port changes rows (row + 8, counts cleared) in the cycle in which the last
 slot of its row completes, and not when its last beat drains. Until then its
-next header waits, because ``issued`` equals N.
+next header waits, because ``issued`` equals N. The change also waits until
+``received`` has reached N. The last-beat pulse takes 3 cycles and a slot
+completes long after its last beat, so in practice this never delays a row,
+but it keeps a late pulse from landing in the counts of the next row.
 
 Eligibility and pick
 ^^^^^^^^^^^^^^^^^^^^
@@ -180,10 +234,13 @@ The waiting header of port n is eligible when the picture runs,
 ``CTRL.enable`` is set, the port holds a row of the picture with fewer than N
 headers issued, the port is not the owner, and one of these holds: the row is
 0, the port of row r-1 holds a later row, or that port holds row r-1 and its
-``completed`` is at least ``threshold[n]``. The index of the waiting
-transfer is ``issued[n]``, which is up to date whenever the header can be
-eligible. ``received[n]`` is kept for the latency measurement and is not used
-in the compare.
+``completed`` is at least ``threshold[n]``. In addition, ``received[n]``
+must equal ``issued[n]``, so every transfer of the row issued so far has had
+its last beat taken at the pins. The index of the waiting transfer is
+``issued[n]``, which is up to date whenever the header can be eligible.
+``received`` trails ``issued`` by a few cycles after each transfer, and by
+the time a port that gave up its turn can be picked again it has caught up,
+so this term costs no cycle.
 
 Rows of a picture always sit on consecutive ports from the port of the oldest
 row, because row r+1 cannot finish before row r has completed. The
@@ -248,30 +305,54 @@ Register block and clock crossings
 Crossings
 ^^^^^^^^^
 
+Every signal that crosses between ``hclk`` and ``core_clk`` is listed below,
+by the register it leaves and the first register it reaches. All of them are
+in ``ahb_regs``.
+
 .. list-table::
    :header-rows: 1
 
    * - Crossing
+     - From (register)
+     - To (first register)
      - Scheme
-     - Width
    * - START and the configuration copy, hclk to core
-     - ``handshake_cdc`` (``u_start_cdc``)
-     - 31
-   * - SOFT_RESET, hclk to core
-     - ``handshake_cdc`` (``u_soft_reset_cdc``)
-     - 1
+     - ``u_start_cdc.request_q``, ``held_valid_q``, ``held_data_q`` (31)
+     - ``u_start_cdc.u_request_sync``, ``dst_valid``, ``dst_data``
+     - ``handshake_cdc``
+   * - SOFT_RESET request, hclk to core
+     - ``u_soft_reset_cdc.request_q``, ``held_valid_q``, ``held_data_q`` (1)
+     - ``u_soft_reset_cdc.u_request_sync``, ``dst_valid``, ``dst_data``
+     - ``handshake_cdc``
    * - status snapshot, core to hclk
-     - ``handshake_cdc`` (``u_status_cdc``)
-     - 148
-   * - ``CTRL.enable`` and a written flag, hclk to core
-     - ``sync_2ff`` (``u_enable_sync``)
-     - 2
+     - ``u_status_cdc.request_q``, ``held_valid_q``, ``held_data_q`` (148)
+     - ``u_status_cdc.u_request_sync``, ``dst_valid``, ``dst_data``
+     - ``handshake_cdc``
+   * - acknowledges of the three handshakes, back to the source
+     - ``acknowledge_q`` of each
+     - ``u_acknowledge_sync`` of each
+     - ``sync_2ff``
+   * - ``CTRL.enable`` and its written flag, hclk to core
+     - ``enable_q``, ``ctrl_written_q``
+     - ``u_enable_sync``
+     - ``sync_2ff``
    * - core domain in reset, with and without the soft reset, to hclk
-     - flop in the core domain, ``sync_2ff`` (``u_core_alive_sync``)
-     - 2
+     - ``core_alive_q``, ``core_pin_alive_q``
+     - ``u_core_alive_sync``
+     - ``sync_2ff``
    * - hclk domain in reset, to core
-     - reset synchronizer output, ``sync_2ff`` (``u_hclk_alive_sync``)
-     - 1
+     - ``u_hclk_reset_sync.release_q``
+     - ``u_hclk_alive_sync``
+     - ``sync_2ff``
+
+The held word and valid bit of a handshake are read in the destination only
+when the synchronized request has changed, and they do not change until the
+acknowledge returns. The soft reset request therefore reaches the core
+domain only through ``u_soft_reset_cdc``, and the 16-cycle count and the
+core reset register that follow it are core-domain flops. We traced the
+inputs of every register of the elaborated design back to registers of the
+other clock, with ``test_mode`` held low, and found exactly the crossings
+above. ``core_rst_n`` and ``hresetn`` reach only their reset synchronizers.
 
 ``handshake_cdc`` sends one word with a request toggle and returns an
 acknowledge toggle. The word and a valid bit are held in the source until the
@@ -340,7 +421,20 @@ Resets
 
 The soft reset handshake is cleared by the pin reset alone, so the reset it
 starts does not clear the request that started it. In ``test_mode`` the soft
-reset is held off.
+reset is held off, and the core domain takes the pin reset directly, as the
+synchronizers do.
+
+The core domain's reset is the register ``core_reset_q``, which loads the
+synchronized pin reset and the soft reset count one edge ahead of the domain
+(see the row ports). A SOFT_RESET thus holds the domain for exactly 16
+edges, as before.
+
+``hreadyout`` and ``hresp`` are the only outputs that are not taken straight
+from a flop. Each is ``phase_q`` through one gate with the synchronized
+``hreset_n``, because they must read OKAY while ``hresetn`` is asserted,
+from the moment it falls. The AHB budget leaves more than 0.8 ns for that
+gate. ``hrdata`` comes from the registers through the read multiplexer on
+the registered address, and ``irq`` from a flop.
 
 Measurements
 ------------
@@ -356,7 +450,9 @@ the final counts, ``FILTERED`` and ``INT_STATUS``, a few ERROR responses, and
 W1C and ``start_overrun``. It needs the wrappers, the five control units and
 a model of the library's clock-gating cell, and takes the case folder as
 ``+case=tests/cases/NAME``. We ran it in the simulator with the library's own
-cell model and in Verilator with a behavioural stand-in for the cell.
+cell model and in Verilator with the project's model of the cell. The bench
+takes the kind of each beat (header, last block) from
+the picture geometry, because the port itself knows it only at the arrival.
 
 Other plusargs: ``+seed=N``, ``+steady`` (no gaps and no stalls),
 ``+soft_reset``, ``+core_reset``, ``+hclk_reset``, ``+bad_header``,
@@ -374,7 +470,7 @@ Other plusargs: ``+seed=N``, ``+steady`` (no gaps and no stalls),
    * - soft reset, core reset and hclk reset in mid-picture
      - pass
    * - last block beat at the pins to ``u_scheduler.received[n]``
-     - 2 cycles (port register, station, counter)
+     - 3 cycles (entry, event register, station, counter)
    * - idle cycles at the pipeline input, follow-on, steady traffic
      - 0
    * - idle cycles at the pipeline input, port change, steady traffic
@@ -382,7 +478,9 @@ Other plusargs: ``+seed=N``, ``+steady`` (no gaps and no stalls),
 
 We checked that the bench fails with the lag compare one slot short, with
 the limit ignored on follow-on, and with the last row's hold-back removed
-(the last one only in the stopped-core run).
+(the last one only in the stopped-core run). With the row ports at the pins
+we repeated the first two, and checked that it also fails when ready ignores
+a header that may have been taken (blocks then move on several ports).
 
 Open points
 -----------

@@ -47,12 +47,13 @@ handshakes of the other side are cleared too.
 A reset of one domain alone does the following.
 
 ``core_rst_n`` alone
-  Every row port drops ``row<n>_ready`` while the reset is asserted and until
-  two ``core_clk`` cycles after the synchronized release. ``m_axis_tvalid``
-  is low over the same time. The scheduler, pipeline, line-store state,
-  counters and ``ref_progress<n>`` return to zero; a picture in progress is
-  abandoned. The row cores must restart the picture from its first transfer
-  after a new ``START``. In the ``hclk`` domain, a start request not yet
+  Every row port drops ``row<n>_ready`` at the first ``core_clk`` edge after
+  the reset is asserted and keeps it low until two ``core_clk`` cycles after
+  the synchronized release. ``m_axis_tvalid`` is low over the same time. The
+  scheduler, pipeline, line-store state, counters and ``ref_progress<n>``
+  return to zero; a picture in progress is abandoned. The row cores must
+  restart the picture from its first transfer after a new ``START``. In the
+  ``hclk`` domain, a start request not yet
   taken is dropped (``STATUS.armed`` clears), ``STATUS.busy``, ``PIC_COUNT``
   and the ``FILTERED`` registers read 0, and the other register contents are
   kept.
@@ -69,11 +70,17 @@ A reset of one domain alone does the following.
   domain keeps the enable it last received, so ``CTRL.enable`` reads 0 while
   the core still grants transfers, until software writes ``CTRL`` again.
 
-No port accepts a transfer while the logic behind it is in reset:
-``row<n>_ready`` is low while the core domain is in reset, and ``hreadyout``
-is high with no transfer taken while the ``hclk`` domain is in reset. The
-output buffer uses ``m_axis_tready`` directly, with no registered copy, and
-``m_axis_tvalid`` is low in reset, so no beat moves on the stream then.
+No port accepts a transfer while the logic behind it is in reset.
+``row<n>_ready`` and ``m_axis_tvalid`` are driven by flops and are low at
+every ``core_clk`` edge at which the core domain is in reset. The core domain
+enters reset at the second ``core_clk`` edge after ``core_rst_n`` falls,
+through the synchronizer and the core reset register, and the two outputs
+fall at the first. A beat that moves at that first edge is taken by logic
+that is still running, and is then discarded with the picture that the reset
+abandons. A SOFT_RESET brings both outputs low before the first edge of its
+reset. The output buffer uses ``m_axis_tready`` directly, with no registered
+copy. ``hreadyout`` is high with no transfer taken while the ``hclk`` domain
+is in reset, from the moment ``hresetn`` falls.
 
 In scan test (``test_mode`` = 1) both reset synchronizers are bypassed and
 every clock gate is forced open.

@@ -282,7 +282,10 @@ edge or a finished block for the output.
      - flop file of 18 entries
 
 Read and write of one entry are at least one step apart because every row
-has at least 8 steps.
+has at least 8 steps. The longest row has 18 steps (the last transfer of a
+row at S = 64), so the chroma file has 18 entries for the 64 addresses of
+the macros. Its read selects an entry by the full 6-bit address and returns
+zero for addresses 18 and above, which never occur.
 
 Line store
 ^^^^^^^^^^
@@ -410,8 +413,13 @@ Output buffer
 ``axis_out`` has a two-entry buffer. ``output_room`` is high while it holds
 fewer than two blocks, which is all the pipeline needs because a step pushes
 at most one. The buffer pops on ``m_axis_tvalid`` and ``m_axis_tready`` at the
-port, so no registered copy of ``m_axis_tready`` is kept. ``m_axis_tvalid``
-is gated with ``rst_n`` and drops as soon as the reset is asserted.
+port, so no registered copy of ``m_axis_tready`` is kept. Every stream
+output comes straight from a flop. ``m_axis_tvalid`` is the flop
+``valid_q``, which folds in ``rst_next_n`` and so is low at every edge at
+which ``axis_out`` is in reset (the first edge of a pin reset is described
+with the row ports in the control notes). TLAST and TUSER come from the head
+entry, whose ``last`` and ``user`` fields are reset, so both are known from
+the first reset on. The data fields have no reset.
 
 Ports
 -----
@@ -433,7 +441,7 @@ Signals that every unit has (``strip_delay`` has no ``pipe_enable`` and
    * - ``rst_n``
      - 1
      - in
-     - synchronized core reset, active low
+     - core reset, active low (``core_reset_n`` of ``ahb_regs``)
    * - ``test_mode``
      - 1
      - in
@@ -742,6 +750,10 @@ axis_out
      - Width
      - Direction
      - Connects to
+   * - ``rst_next_n``
+     - 1
+     - in
+     - ``ahb_regs`` (``core_reset_next_n``, ``rst_n`` of the next cycle)
    * - ``stage_tag``
      - 13 x 67
      - in

@@ -428,9 +428,13 @@ asserted asynchronously and released through a two-flop ``reset_sync``. All
 other flops have a synchronous reset or none, because the ASAP7 scan flops
 have no asynchronous reset. While the core domain is in reset every
 clock-gate enable is forced on, so gated flops see the synchronous reset even
-with ``m_axis_tready`` low. The row ports hold ready low, ``m_axis_tvalid`` is
-low, and since the output buffer uses ``m_axis_tready`` directly no beat can
-move on the stream at the first edge of a reset. What a reset of one
+with ``m_axis_tready`` low. The core domain takes its reset from a register
+that follows the synchronized pin reset and the SOFT_RESET count one edge
+later. ``row<n>_ready`` and ``m_axis_tvalid`` are flops that fold in the
+input of that register, so they are low at every edge at which the logic
+behind them is in reset. At the first edge after ``core_rst_n`` falls they
+still show the cycle before, and a beat that moves then is taken by logic
+that is still running and is discarded by the reset. What a reset of one
 domain alone does at the ports is given in the interface notes.
 
 Each domain learns that the other is in reset through three flops and then
@@ -443,24 +447,26 @@ these depths.
    * - Step
      - ``core_rst_n``
      - ``hresetn``
-   * - this domain: forced enables pass the clock-gate latch, then one
-       synchronous clear edge
-     - 2 core cycles
+   * - this domain: core reset register, forced enables pass the clock-gate
+       latch, then one synchronous clear edge
+     - 3 core cycles
      - 2 hclk cycles
-   * - other domain: three-flop path, then the clearing edge
-     - 4 hclk cycles (10.0 ns)
+   * - other domain: core reset register (core only), three-flop path, then
+       the clearing edge
+     - 1 core and 4 hclk cycles (11.0 ns)
      - 4 core cycles (3.8 ns)
    * - longest, at the rated clocks
-     - 10.0 ns
+     - 11.0 ns
      - 5.0 ns
 
-The core reset needs 4 hclk cycles and the hclk reset needs less. We set one
-minimum for both, at least 4 hclk cycles and at least 16 core cycles. The
-10.0 ns are 10.5 core cycles, which we round up to 16 (15.2 ns). One length
-then serves both resets and the SOFT_RESET pulse, which is counted in core
-cycles and stays at least 4 hclk cycles long for any ``hclk`` down to
-262.5 MHz. After the pin rises the two-flop release holds the domain in reset
-for two more cycles of its clock.
+The core reset needs 4 hclk cycles and one core cycle, and the hclk reset
+needs less. We set one minimum for both, at least 4 hclk cycles and at least
+16 core cycles. The 11.0 ns are 11.5 core cycles, which we round up to 16
+(15.2 ns). One length then serves both resets and the SOFT_RESET pulse,
+which is counted in core cycles and stays at least 4 hclk cycles long for
+any ``hclk`` down to 262.5 MHz. After the pin rises the two-flop release holds the domain in reset
+for two more cycles of its clock, and the core reset register for one more
+in the core domain.
 
 Timing targets
 --------------

@@ -240,6 +240,12 @@ northwest corner.
 scheduler's configuration, and drives ``ref_progress<n>`` from registers at
 the east edge.
 
+``ahb_regs`` drives the core domain's reset ``core_reset_n`` from a register,
+to every unit on ``core_clk`` as ``rst_n``. Its input of the cycle before,
+``core_reset_next_n``, goes to the row ports and ``axis_out`` as
+``rst_next_n``, where it clears the registered ready and valid one edge
+ahead of the reset.
+
 Latency points
 --------------
 

@@ -19,7 +19,8 @@ module ahb_regs (
   input  logic        core_clk,
   input  logic        core_pin_reset_n, // synchronized core_rst_n
   input  logic        test_mode,
-  output logic        core_reset_n,     // core_rst_n with the soft reset
+  output logic        core_reset_n,     // core_rst_n with the soft reset, from a register
+  output logic        core_reset_next_n, // core_reset_n of the next cycle
   output logic        enable,
   output logic        start_pending,
   output logic [10:0] pending_width_blocks,
@@ -370,21 +371,37 @@ module ahb_regs (
   );
 
   // CORE RESET
+  // The core domain takes its reset from core_reset_q, one edge after the pin
+  // reset and the soft reset. The registered ready of the ports and of the
+  // stream folds in core_reset_next_n and is therefore low before the first
+  // edge at which the domain is in reset.
   logic [4:0] soft_reset_count_q;
-  logic       soft_reset_active;
+  logic       soft_reset_start;
+  logic       soft_reset_next;
+  logic       core_reset_d;
+  logic       core_reset_q;
+
+  assign soft_reset_start = soft_reset_arrived && soft_reset_word;
+  assign soft_reset_next = soft_reset_start || soft_reset_count_q > 5'd1;
 
   always_ff @(posedge core_clk) begin
     if (!core_pin_reset_n) begin
       soft_reset_count_q <= 5'd0;
-    end else if (soft_reset_arrived && soft_reset_word) begin
+    end else if (soft_reset_start) begin
       soft_reset_count_q <= 5'd16;
-    end else if (soft_reset_active) begin
+    end else if (soft_reset_count_q != 5'd0) begin
       soft_reset_count_q <= soft_reset_count_q - 5'd1;
     end
   end
 
-  assign soft_reset_active = soft_reset_count_q != 5'd0;
-  assign core_reset_n = core_pin_reset_n && (test_mode || !soft_reset_active);
+  assign core_reset_d = core_pin_reset_n && !soft_reset_next;
+
+  always_ff @(posedge core_clk)
+    core_reset_q <= core_reset_d;
+
+  // Scan test takes the pin reset alone, as the synchronizers do.
+  assign core_reset_n = test_mode ? core_pin_reset_n : core_reset_q;
+  assign core_reset_next_n = test_mode ? core_pin_reset_n : core_reset_d;
 
   // CORE SIDE OF CTRL AND START
   // After an hclk reset alone CTRL reads 0 again, yet a running picture must

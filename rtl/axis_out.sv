@@ -2,6 +2,7 @@
 module axis_out (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  rst_next_n,     // rst_n of the next cycle
   input  logic                  pipe_enable,
 
   input  logic [12:0][66:0]     stage_tag,
@@ -65,6 +66,8 @@ module axis_out (
   beat_t incoming;
   beat_t buffer_q [2];
   logic [1:0] count_q;
+  logic [1:0] count_next;
+  logic  valid_q;
   logic  push;
   logic  pop;
 
@@ -81,16 +84,28 @@ module axis_out (
   assign incoming.data = sao_block;
 
   assign push = pipe_enable && tag12.emit;
-  assign pop = m_axis_tvalid && m_axis_tready;
+  assign pop = valid_q && m_axis_tready;
   assign output_room = count_q != 2'd2;
+  assign count_next = count_q + 2'(push) - 2'(pop);
+
+  // The valid flop drops one edge ahead of the domain reset, so no beat moves
+  // at an edge at which this unit is in reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_q <= 2'd0;
+      valid_q <= 1'b0;
+    end else begin
+      count_q <= count_next;
+      valid_q <= rst_next_n && count_next != 2'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      count_q <= 2'd0;
-    else
-      count_q <= count_q + 2'(push) - 2'(pop);
     if (pop) begin
-      buffer_q[0] <= count_q == 2'd2 ? buffer_q[1] : incoming;
+      if (count_q == 2'd2)
+        buffer_q[0] <= buffer_q[1];
+      else if (push)
+        buffer_q[0] <= incoming;
       if (push && count_q == 2'd2)
         buffer_q[1] <= incoming;
     end else if (push) begin
@@ -99,9 +114,15 @@ module axis_out (
       else
         buffer_q[1] <= incoming;
     end
+
+    // Head control bits reset, so TLAST and TUSER are known from reset on
+    if (!rst_n) begin
+      buffer_q[0].last <= 1'b0;
+      buffer_q[0].user <= 22'd0;
+    end
   end
 
-  assign m_axis_tvalid = rst_n && count_q != 2'd0;
+  assign m_axis_tvalid = valid_q;
   assign m_axis_tdata = {16'd0, buffer_q[0].data};
   assign m_axis_tkeep = 32'h3FFF_FFFF;
   assign m_axis_tuser = {2'b00, buffer_q[0].user};

@@ -82,6 +82,7 @@ module ilf #(
   // RESETS
   logic core_pin_reset_n;
   logic core_reset_n;
+  logic core_reset_next_n;
   logic hreset_n;
 
   reset_sync u_core_reset_sync (
@@ -243,6 +244,7 @@ module ilf #(
     row_port #(.PORT(n)) u_row_port (
       .clk              (core_clk),
       .rst_n            (core_reset_n),
+      .rst_next_n       (core_reset_next_n),
       .test_mode        (test_mode),
       .row_valid        (row_valid[n]),
       .row_data         (row_data[n]),
@@ -480,6 +482,7 @@ module ilf #(
   axis_out u_axis_out (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
+    .rst_next_n          (core_reset_next_n),
     .pipe_enable         (pipe_enable),
     .stage_tag           (stage_tag),
     .sao_block           (sao_block),
@@ -518,6 +521,7 @@ module ilf #(
     .core_pin_reset_n     (core_pin_reset_n),
     .test_mode            (test_mode),
     .core_reset_n         (core_reset_n),
+    .core_reset_next_n    (core_reset_next_n),
     .enable               (enable),
     .start_pending        (start_pending),
     .pending_width_blocks (pending_width_blocks),

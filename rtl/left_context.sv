@@ -240,8 +240,9 @@ module left_context (
     else
       pending_q <= (pending_q & ~issue) | (pipe_enable ? load : '0);
 
-  // a buffer is never refilled before its word has gone in
-  pending_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  // A buffer is never refilled before its word has gone in. The check is off
+  // until rst_n is known, because the domain reset comes from a register.
+  pending_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                       !(pipe_enable && (load & pending_q & ~issue) != '0));
 
   for (genvar n = 0; n < 4; n++) begin : g_pending

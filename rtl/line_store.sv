@@ -220,8 +220,9 @@ module line_store (
       above_pending_q <= (above_pending_q && !above_issue) || (pipe_enable && above_load);
     end
 
-  // a buffer is never refilled before its word has gone in
-  pending_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  // A buffer is never refilled before its word has gone in. The check is off
+  // until rst_n is known, because the domain reset comes from a register.
+  pending_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                       !(pipe_enable && ((luma_load & luma_pending_q & ~luma_issue) != '0 ||
                                                         (chroma_load & chroma_pending_q & ~chroma_issue) != '0 ||
                                                         (above_load && above_pending_q && !above_issue))));

@@ -1,9 +1,10 @@
-// Row port: pin buffer, transfer tracking and the port's turn on the collector.
+// Row port: pin registers, transfer tracking and the port's turn on the collector.
 module row_port #(
   parameter int PORT = 0
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_next_n,     // rst_n of the next cycle
   input  logic         test_mode,
 
   // PIN
@@ -47,9 +48,11 @@ module row_port #(
   pin_state_t state_q;
   pin_state_t state_next;
   logic       ready_q;
-  logic       alive_q;
   logic       owner_q;
+  logic       owner_next;
   logic       continue_ok_q;
+  logic       follow_q;            // a header taken at the last edge follows on
+  logic       release_pending_q;   // last block gone, turn kept for a header taken with it
 
   logic [7:0] column_q;            // CTU column of the transfer at the pin
   logic [4:0] row_group_q;         // CTU row of the transfer at the pin, over 8
@@ -61,103 +64,119 @@ module row_port #(
   logic [4:0] columns_minus1_q;
   logic [3:0] rows_minus1_q;
 
-  // PIN HANDSHAKE
-  logic accept;
-  logic header_accept;
-  logic block_accept;
-  logic column_end;
-  logic row_end;
-  logic last_accept;
-  logic position_mismatch;
-
-  assign accept = row_valid && ready_q;
-  assign header_accept = accept && state_q == EXPECT_HEADER;
-  assign block_accept = accept && state_q == BLOCKS;
-  assign column_end = block_column_q == columns_minus1_q;
-  assign row_end = block_row_q == rows_minus1_q;
-  assign last_accept = block_accept && column_end && row_end;
-  assign position_mismatch = row_data[7:0] != column_q || row_data[15:8] != row_q;
-  assign row_ready = ready_q && rst_n;
-
-  // BUFFER
-  logic         write_pointer_q;
-  logic         read_pointer_q;
-  logic [1:0]   count_q;
-  logic [1:0]   count_next;
-  logic         pop;
-  logic         pop_header;
-  logic         pop_last;
-  logic [271:0] write_data;
-
-  assign offer = (owner_q || grant) && count_q != 2'd0;
-  assign pop = offer && advance;
-  assign pop_header = pop && offer_header;
-  assign pop_last = pop && offer_last;
-  assign count_next = count_q + 2'(accept) - 2'(pop);
-
-  // A header leaves with the position the port expects, so a wrong ctu_x or
-  // ctu_y is reported and then processed as the expected transfer.
-  assign write_data = {row_data[271:16], header_accept ? {row_q, column_q} : row_data[15:0]};
+  // PIN ENTRIES
+  // Both entries load straight from the pins. An entry is written at every
+  // edge at which ready is high, whether or not valid is, and the two
+  // entries take turns. Whether a beat came is known one cycle later from
+  // the entry's valid bit, so every beat is tracked in the cycle after it
+  // is taken (its arrival).
+  logic       write_pointer_q;     // entry that the next ready edge writes
+  logic [1:0] write_q;             // clock-gate enables, one per entry
+  logic [1:0] fresh_q;             // entry written at the last edge
+  logic [1:0] held_q;              // entry holds a beat from before the last edge
+  logic [1:0] entry_header_q;      // kind of the beat in each entry
+  logic [1:0] entry_last_q;
+  logic [1:0] occupied;
+  logic       head;
+  logic       fresh_entry;
 
   for (genvar i = 0; i < 2; i++) begin : g_entry
-    logic [271:0] data_q;
-    logic         header_q;
-    logic         last_q;
-    logic         write_enable;
     logic         entry_clk;
-
-    assign write_enable = (accept && write_pointer_q == 1'(i)) || !rst_n;
+    logic [271:0] data_q;
+    logic         valid_q;
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (write_enable),
+      .enable     (write_q[i]),
       .test_enable(test_mode),
       .gated_clk  (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      data_q <= write_data;
-      header_q <= state_q == EXPECT_HEADER;
-      last_q <= last_accept;
+      data_q <= row_data;
+      valid_q <= row_valid;
     end
+
+    assign occupied[i] = fresh_q[i] ? valid_q : held_q[i];
   end
 
-  assign offer_data = read_pointer_q ? g_entry[1].data_q : g_entry[0].data_q;
-  assign offer_header = read_pointer_q ? g_entry[1].header_q : g_entry[0].header_q;
-  assign offer_last = read_pointer_q ? g_entry[1].last_q : g_entry[0].last_q;
+  assign row_ready = ready_q;
 
+  // When both entries hold beats, the one that the next write would take is
+  // the older.
+  assign head = &occupied ? write_pointer_q : occupied[1];
+  assign fresh_entry = fresh_q[1];
+
+  // ARRIVAL
+  logic         arrived;
+  logic [15:0]  arrival_position;
+  logic         header_arrival;
+  logic         block_arrival;
+  logic         last_arrival;
+  logic         column_end;
+  logic         row_end;
+  logic         position_mismatch;
+
+  assign arrived = |(fresh_q & occupied);
+  assign arrival_position = fresh_entry ? g_entry[1].data_q[15:0] : g_entry[0].data_q[15:0];
+  assign header_arrival = arrived && state_q == EXPECT_HEADER;
+  assign block_arrival = arrived && state_q == BLOCKS;
+  assign column_end = block_column_q == columns_minus1_q;
+  assign row_end = block_row_q == rows_minus1_q;
+  assign last_arrival = block_arrival && column_end && row_end;
+  assign position_mismatch = arrival_position != {row_q, column_q};
+
+  // Kind of each beat, kept for as long as it waits in its entry
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pointer_q <= 1'b0;
-      read_pointer_q <= 1'b0;
-      count_q <= 2'd0;
-    end else begin
-      if (accept) begin
-        write_pointer_q <= !write_pointer_q;
+    for (int i = 0; i < 2; i++) begin
+      if (fresh_q[i]) begin
+        entry_header_q[i] <= state_q == EXPECT_HEADER;
+        entry_last_q[i] <= last_arrival;
       end
-      if (pop) begin
-        read_pointer_q <= !read_pointer_q;
-      end
-      count_q <= count_next;
     end
   end
+
+  // OFFER
+  // A header leaves with the position the port expects, so a wrong ctu_x or
+  // ctu_y is reported and then processed as the expected transfer. The
+  // position cannot move on before the header has left, because every
+  // transfer has four blocks or more and the entries hold two beats.
+  logic [271:0] head_data;
+  logic         pop;
+  logic         pop_header;
+  logic         pop_last;
+
+  assign head_data = head ? g_entry[1].data_q : g_entry[0].data_q;
+  assign offer = (owner_q || grant) && |occupied;
+  assign offer_header = fresh_q[head] ? state_q == EXPECT_HEADER : entry_header_q[head];
+  assign offer_last = fresh_q[head] ? last_arrival : entry_last_q[head];
+  assign offer_data = {head_data[271:16], offer_header ? {row_q, column_q} : head_data[15:0]};
+  assign pop = offer && advance;
+  assign pop_header = pop && offer_header;
+  assign pop_last = pop && offer_last;
 
   // TURN ON THE COLLECTOR
-  // The port keeps its turn into the next transfer when that header arrives
-  // before the last block has left and the scheduler's limit allows it.
+  // The port keeps its turn into the next transfer when that header is taken
+  // at the pins no later than the edge at which the last block leaves. A
+  // header taken at that same edge is seen only in the next cycle, so the
+  // turn is held one cycle more and given back then if no header came.
+  // follow_q is registered at the edge that takes the header, from the same
+  // terms as ready, so both agree.
   logic follow_on;
-  logic keep_turn;
+  logic header_possible;
+  logic release_later;
   logic release_now;
 
-  assign follow_on = header_accept && owner_q && continue_ok_q;
-  assign keep_turn = state_q == BLOCKS || follow_on;
-  assign release_now = pop_last && !keep_turn;
+  assign follow_on = header_arrival && follow_q;
+  assign header_possible = ready_q && state_next == EXPECT_HEADER;
+  assign release_later = pop_last && state_next != BLOCKS && header_possible && continue_ok_q;
+  assign release_now = (pop_last || release_pending_q) && state_next != BLOCKS && !release_later;
 
   always_comb begin
     state_next = state_q;
     case (state_q)
       EXPECT_HEADER: begin
-        if (header_accept) begin
+        if (header_arrival) begin
           state_next = follow_on ? BLOCKS : WAIT_GRANT;
         end
       end
@@ -167,7 +186,7 @@ module row_port #(
         end
       end
       BLOCKS: begin
-        if (last_accept) begin
+        if (last_arrival) begin
           state_next = EXPECT_HEADER;
         end
       end
@@ -177,21 +196,53 @@ module row_port #(
     endcase
   end
 
+  always_comb begin
+    owner_next = owner_q;
+    if (grant) begin
+      owner_next = 1'b1;
+    end else if (release_now) begin
+      owner_next = 1'b0;
+    end
+  end
+
+  // READY
+  // Ready is a flop and cannot see the beat taken at this edge. The entry
+  // that the next edge writes must be free without counting on a pop then,
+  // and a header taken at this edge must not be followed by a block unless
+  // it follows on.
+  logic       write_pointer_next;
+  logic       write_free;
+  logic       follow_next;
+  logic       ready_next;
+
+  assign write_pointer_next = ready_q ? !write_pointer_q : write_pointer_q;
+  assign write_free = !occupied[write_pointer_next] || (pop && head == write_pointer_next);
+  assign follow_next = owner_next && continue_ok_q;
+  assign ready_next = rst_next_n && write_free && state_next != WAIT_GRANT && (!header_possible || follow_next);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= EXPECT_HEADER;
       owner_q <= 1'b0;
       ready_q <= 1'b0;
-      alive_q <= 1'b0;
+      write_q <= 2'b00;
+      write_pointer_q <= 1'b0;
+      fresh_q <= 2'b00;
+      held_q <= 2'b00;
+      follow_q <= 1'b0;
+      release_pending_q <= 1'b0;
     end else begin
       state_q <= state_next;
-      alive_q <= 1'b1;
-      if (grant) begin
-        owner_q <= 1'b1;
-      end else if (release_now) begin
-        owner_q <= 1'b0;
-      end
-      ready_q <= alive_q && state_next != WAIT_GRANT && count_next <= 2'd1;
+      owner_q <= owner_next;
+      ready_q <= ready_next;
+      write_q[0] <= ready_next && !write_pointer_next;
+      write_q[1] <= ready_next && write_pointer_next;
+      write_pointer_q <= write_pointer_next;
+      fresh_q <= write_q;
+      held_q[0] <= occupied[0] && !(pop && !head);
+      held_q[1] <= occupied[1] && !(pop && head);
+      follow_q <= follow_next;
+      release_pending_q <= release_later;
     end
   end
 
@@ -222,7 +273,7 @@ module row_port #(
       last_column_q <= 1'b0;
       last_row_q <= 1'b0;
     end else begin
-      if (last_accept) begin
+      if (last_arrival) begin
         if (last_column_q) begin
           column_q <= 8'd0;
           row_group_q <= last_row_q ? 5'd0 : row_group_q + 5'd1;
@@ -290,10 +341,10 @@ module row_port #(
     if (!rst_n) begin
       block_column_q <= 5'd0;
       block_row_q <= 4'd0;
-    end else if (header_accept) begin
+    end else if (header_arrival) begin
       block_column_q <= 5'd0;
       block_row_q <= 4'd0;
-    end else if (block_accept) begin
+    end else if (block_arrival) begin
       if (column_end) begin
         block_column_q <= 5'd0;
         block_row_q <= block_row_q + 4'd1;
@@ -312,8 +363,8 @@ module row_port #(
       last_pop <= 1'b0;
       released <= 1'b0;
     end else begin
-      last_beat <= last_accept;
-      header_error <= header_accept && position_mismatch;
+      last_beat <= last_arrival;
+      header_error <= header_arrival && position_mismatch;
       header_taken <= pop_header;
       last_pop <= pop_last;
       released <= release_now;

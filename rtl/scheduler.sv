@@ -92,6 +92,7 @@ module scheduler (
     logic       lag_met;
     logic       in_picture;
     logic       masked;
+    logic       all_received;
     logic [8:0] above_slack;
 
     assign first_row = picture_row[n] == 9'd0;
@@ -100,7 +101,8 @@ module scheduler (
     assign lag_met = first_row || above_finished || (above_current && completed[ABOVE] >= threshold[n]);
     assign in_picture = picture_row[n] <= rows_minus1_q && issued[n] <= cols_minus1_q;
     assign masked = owner_valid_q && owner_q == 3'(n) && !released[n];
-    assign eligible[n] = running_q && enable && header_waiting[n] && in_picture && lag_met && !masked;
+    assign all_received = received[n] == issued[n];
+    assign eligible[n] = running_q && enable && header_waiting[n] && in_picture && lag_met && !masked && all_received;
 
     assign above_slack = completed[ABOVE] > 9'(lag_q) ? completed[ABOVE] - 9'(lag_q) : 9'd0;
 
@@ -236,13 +238,20 @@ module scheduler (
 
   assign start_threshold = 9'(pending_lag) + 9'd1;
 
+  // A port changes rows once every slot of its row has completed and every
+  // last beat of the row has been counted, whichever comes later, so that no
+  // pulse of the old row lands in the new one.
   for (genvar n = 0; n < 8; n++) begin : g_counters
     logic written_here;
+    logic row_written;
+    logic row_received;
 
     assign picture_row[n] = {row_group[n], 3'(n)};
 
     assign written_here = slot_written && slot_written_port == 3'(n);
-    assign row_finished[n] = written_here && completed[n] == cols_minus1_q;
+    assign row_written = written_here ? completed[n] == cols_minus1_q : completed[n] == cfg_ctu_cols;
+    assign row_received = last_beat[n] ? received[n] == cols_minus1_q : received[n] == cfg_ctu_cols;
+    assign row_finished[n] = row_written && row_received;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

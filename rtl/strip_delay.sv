@@ -50,6 +50,17 @@ module strip_delay (
     assign chroma[e] = entry_q;
   end
 
+  // Entry select on the full address. Steps go up to column 17, so addresses
+  // 18 and above never come and would read zero.
+  logic [79:0] chroma_selected;
+
+  always_comb begin
+    chroma_selected = 80'd0;
+    for (int e = 0; e < CHROMA_ENTRIES; e++)
+      if (strip_read_address == 6'(e))
+        chroma_selected = chroma[e];
+  end
+
   clock_gate u_read_gate (
     .clk(clk),
     .enable(strip_read_enable || !rst_n),
@@ -58,7 +69,7 @@ module strip_delay (
   );
 
   always_ff @(posedge read_clk)
-    chroma_read_q <= chroma[strip_read_address[4:0]];
+    chroma_read_q <= chroma_selected;
 
   assign strip_read_data[271:192] = chroma_read_q;
 

@@ -18,6 +18,7 @@ module ctrl_smoke_tb;
 
   logic core_pin_reset_n;
   logic core_reset_n;
+  logic core_reset_next_n;
   logic hreset_n;
 
   reset_sync u_core_reset_sync (
@@ -120,19 +121,16 @@ module ctrl_smoke_tb;
   logic [7:0] port_row [8];
   logic [7:0] port_column [8];
   logic [7:0] port_follow_on;
-  logic [7:0] port_last_accept;
-  logic [7:0] port_expect_header;
 
   for (genvar n = 0; n < 8; n++) begin : g_port
     assign port_row[n] = u_row_port.row_q;
     assign port_column[n] = u_row_port.column_q;
     assign port_follow_on[n] = u_row_port.follow_on;
-    assign port_last_accept[n] = u_row_port.last_accept;
-    assign port_expect_header[n] = u_row_port.state_q == 2'd0;
 
     row_port #(.PORT(n)) u_row_port (
       .clk              (core_clk),
       .rst_n            (core_reset_n),
+      .rst_next_n       (core_reset_next_n),
       .test_mode        (test_mode),
       .row_valid        (row_valid[n]),
       .row_data         (row_data[n]),
@@ -267,6 +265,7 @@ module ctrl_smoke_tb;
     .core_pin_reset_n     (core_pin_reset_n),
     .test_mode            (test_mode),
     .core_reset_n         (core_reset_n),
+    .core_reset_next_n    (core_reset_next_n),
     .enable               (enable),
     .start_pending        (start_pending),
     .pending_width_blocks (pending_width_blocks),
@@ -296,6 +295,50 @@ module ctrl_smoke_tb;
   int          beat_count [8];
   logic [271:0] port_beats [8 * MAX_BEATS];
 
+  // Kind of every beat of the port files, from the picture geometry. The port
+  // itself knows a beat's kind only a cycle after the pin takes it.
+  bit beat_is_header [8 * MAX_BEATS];
+  bit beat_is_last [8 * MAX_BEATS];
+
+  function automatic int window_columns(int column);
+    int first;
+    int last;
+    int per_ctu;
+    per_ctu = (1 << ctu_log2) / 4;
+    first = column == 0 ? 0 : per_ctu * column - 1;
+    last = column == cols - 1 ? width / 4 - 1 : per_ctu * column + per_ctu - 2;
+    return last - first + 1;
+  endfunction
+
+  function automatic int block_rows(int row);
+    int per_ctu;
+    int left;
+    per_ctu = (1 << ctu_log2) / 4;
+    left = height / 4 - per_ctu * row;
+    return left < per_ctu ? left : per_ctu;
+  endfunction
+
+  function automatic int mark_beats();
+    int mismatches;
+    mismatches = 0;
+    for (int n = 0; n < 8; n++) begin
+      int index;
+      index = 0;
+      for (int p = 0; p < pictures; p++)
+        for (int r = n; r < rows; r += 8)
+          for (int c = 0; c < cols; c++) begin
+            beat_is_header[n * MAX_BEATS + index] = 1'b1;
+            index += 1 + window_columns(c) * block_rows(r);
+            beat_is_last[n * MAX_BEATS + index - 1] = 1'b1;
+          end
+      if (index != beat_count[n]) begin
+        $error("port %0d file has %0d beats, the geometry gives %0d", n, beat_count[n], index);
+        mismatches++;
+      end
+    end
+    return mismatches;
+  endfunction
+
   // ROW CORES
   // Each port replays its file with random gaps, holding valid and data until
   // the beat is taken.
@@ -324,13 +367,15 @@ module ctrl_smoke_tb;
         pause = 0;
       end else begin
         if (row_valid[n] && row_ready[n]) begin
+          bit was_last;
+          was_last = beat_is_last[n * MAX_BEATS + sent[n]];
           sent[n]++;
           row_valid[n] <= 1'b0;
-          if (port_last_accept[n] && !steady && $urandom_range(0, 9) < 3) pause = $urandom_range(100, 2000);
-          if (port_last_accept[n] && !steady && $urandom_range(0, 99) < 3) pause = $urandom_range(5000, 30000);
-          if (port_last_accept[n] && stall_row >= 0 && pause == 0) pause = 1;
+          if (was_last && !steady && $urandom_range(0, 9) < 3) pause = $urandom_range(100, 2000);
+          if (was_last && !steady && $urandom_range(0, 99) < 3) pause = $urandom_range(5000, 30000);
+          if (was_last && stall_row >= 0 && pause == 0) pause = 1;
         end
-        if (port_expect_header[n] && !row_valid[n] && !stall_done[n] && int'(port_row[n]) == stall_row && int'(port_column[n]) == stall_col) begin
+        if (beat_is_header[n * MAX_BEATS + sent[n]] && !row_valid[n] && !stall_done[n] && int'(port_row[n]) == stall_row && int'(port_column[n]) == stall_col) begin
           pause = 60000;
           stall_done[n] = 1'b1;
         end
@@ -428,6 +473,7 @@ module ctrl_smoke_tb;
   // Lag rule at every grant and every follow-on, one drain at a time at the
   // pins, and the last-beat latency to received[n].
   int  in_transfer [8];
+  int  taken [8];
   int  worst_latency = 0;
   int  errors = 0;
   longint last_accept_cycle [8];
@@ -446,6 +492,7 @@ module ctrl_smoke_tb;
     if (!core_reset_n) begin
       for (int n = 0; n < 8; n++) begin
         in_transfer[n] = 0;
+        taken[n] = 0;
         waiting_update[n] = 0;
         if (row_ready[n]) begin
           $error("port %0d ready in reset", n);
@@ -466,12 +513,13 @@ module ctrl_smoke_tb;
         end
         if (in_transfer[n] != 0 && row_ready[n]) busy_ports++;
         if (row_valid[n] && row_ready[n]) begin
-          if (port_last_accept[n]) begin
+          taken[n]++;
+          if (beat_is_last[n * MAX_BEATS + taken[n] - 1]) begin
             in_transfer[n] = 0;
             last_accept_cycle[n] = cycle;
             received_before[n] = u_scheduler.received[n];
             waiting_update[n] = 1;
-          end else if (port_expect_header[n]) begin
+          end else if (beat_is_header[n * MAX_BEATS + taken[n] - 1]) begin
             in_transfer[n] = 1;
           end
         end
@@ -637,6 +685,7 @@ module ctrl_smoke_tb;
       expected[n] = 0;
     end
     for (int r = 0; r < rows; r++) expected[r % 8] += cols * pictures;
+    errors += mark_beats();
 
     // +bad_header gives the second header of port 0 a wrong ctu_x.
     if ($test$plusargs("bad_header") && cols > 1) begin
