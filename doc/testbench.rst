@@ -39,9 +39,10 @@ Running
 
 ``make bench`` builds the bench once with Verilator, with the options that
 sign-off uses, and runs it once for each entry of ``bench.plusargs`` in
-``design.json``, adding ``+period_ns`` of the first clock. ``make
-bench-sim`` repeats the same runs in the simulator, four-state. Logs go to
-``build/bench/``. Both simulators give the same cycle counts, because each
+``design.json``, adding ``+period_ns`` of the first clock. It prints the
+verdict and processor time of every run and the total, which must stay under
+40 s. ``make bench-sim`` repeats the same runs in the simulator, four-state.
+Logs go to ``build/bench/``. Both simulators give the same cycle counts, because each
 process draws from its own xorshift generator seeded from ``+seed``.
 
 .. list-table::
@@ -74,7 +75,9 @@ process draws from its own xorshift generator seeded from ``+seed``.
    * - ``+delay_max=N``
      - Idle cycles before each header, up to N, on every port.
    * - ``+slow=MASK``, ``+slow_max=N``
-     - The same delay, up to N, on the ports of the hex mask.
+     - The same delay, up to N, on the ports of the hex mask. When the mask
+       holds the core of row R-8 but not that of row R-1, that core also
+       keeps the last transfer of row R-8 back (see Row counters).
    * - ``+lag=N``
      - Schedules the case with another ``LAG``. The filtered samples do not
        depend on it.
@@ -109,10 +112,10 @@ Runs
    * - 2
      - ``+test=stream +case=tests/cases/s16_lag3 +lag=1 +slow=2
        +slow_max=400 +gaps=10 +stalls=10 +seed=2``
-     - 17 rows of 17 CTUs at lag 1 with port 1 (rows 1 and 9) slow. Row 16
-       then completes CTUs before row 9 has completed row 8, and core 0 must
-       hold their counts back.
-     - R2, R4
+     - 17 rows of 17 CTUs at lag 1 with port 1 (rows 1 and 9) slow. Row 9
+       keeps its last transfer back, so row 16 completes CTUs before row 9
+       has completed row 8, and core 0 must hold their counts back.
+     - R2, R4, S1
    * - 3
      - ``+test=stream +case=tests/cases/s16_lag3 +slow=1 +slow_max=300
        +gaps=10 +stalls=10 +seed=3``
@@ -141,8 +144,9 @@ Runs
      - R3
    * - 8
      - ``+test=ahb +case=tests/cases/s64_small +seed=8``
-     - Register map, responses, interrupts, ``START`` while armed, and a
-       wrong header.
+     - Register map, responses, non-word and unaligned accesses,
+       interrupts, ``START`` with ``CTRL.enable`` clear and while armed,
+       back-to-back pictures, and a wrong header.
      -
    * - 9
      - ``+test=core_reset +case=tests/cases/s64_small +gaps=20 +stalls=20
@@ -153,14 +157,16 @@ Runs
    * - 10
      - ``+test=hreset +case=tests/cases/s64_small +gaps=20 +stalls=20
        +seed=10``
-     - ``hresetn`` in mid-traffic with a ``START`` armed, a write in the
-       first cycle after, and a picture that ends while ``hresetn`` is low.
+     - ``hresetn`` in mid-traffic with a ``START`` armed, transfers during
+       the reset and in the first cycle after, and a picture that ends while
+       ``hresetn`` is low.
      - R6
    * - 11
      - ``+test=reset_min +case=tests/cases/s64_small +seed=11``
      - Both resets at their minimum length from power-up, each alone and
-       both together from a state left by traffic, and each across every
-       core cycle of the ``START`` crossing.
+       both together from a state left by traffic, with a ``START`` or an
+       access to a hole in the first cycle after ``hresetn``, and each reset
+       across every core cycle of the ``START`` crossing.
      - R6
    * - 12
      - ``+test=stress +case=tests/cases/s32_partial +seed=12``
@@ -170,9 +176,9 @@ Runs
      - R7, R8
 
 R8 is measured by the latency bench on the final netlist. Run 12 only gives
-the stalls around last beats at the ports. All twelve runs take about 11 s of
-processor time on the RTL in Verilator, of which the 1080p picture takes
-3.5 s, and the build about a minute.
+the stalls around last beats at the ports. All twelve runs take 10.5 to 14.5 s
+of processor time on the RTL in Verilator, of which the 1080p picture takes
+3.5 to 4.5 s, and the build about a minute.
 
 How the checks work
 -------------------
@@ -201,7 +207,8 @@ Grants
   ``row<n>_ready`` high between them, and no block beat moves on a port while
   another port drains.
 * Transfer j of row r > 0 must be granted after the edge that accepted the
-  last beat of row r-1's slot min(j + lag, N-1).
+  last beat of row r-1's slot min(j + lag, N-1). A first block beat that
+  moves at that same edge fails.
 * The first grant of a picture must be row 0, transfer 0, after the last beat
   of the previous picture and after a ``START`` write that armed it.
 * No grant may come more than 40 ns after ``CTRL.enable`` was written 0.
@@ -221,15 +228,35 @@ complete. Every cycle, ``ref_progress<n>`` must equal the count of two edges
 earlier, which is the register one cycle after the accepting edge. After a
 core reset the expected counts are zero.
 
+Each slot of row R-1 that completes CTUs while row R-9 is incomplete prints a
+``held count`` line. Random delays alone rarely get there, because the
+oldest row wins and the rows between have to catch up first. A run that slows
+the core of row R-8 and not that of row R-1 therefore keeps row R-8's last
+header back in the first picture, until a slot of row R-1 has completed a CTU
+or for at most 20,000 cycles, and fails when no ``held count`` line came.
+In run 2 several slots of row 16 end that way, and a checker that does not
+hold the counts back fails there at the first of them.
+
 Resets
 ^^^^^^
 
-At every ``core_clk`` edge with ``core_rst_n`` low, and at the four edges
-after it rises, every ``row<n>_ready`` and ``m_axis_tvalid`` must be low.
-Every row core keeps its first header offered through the reset, so a port
-that takes it fails. At every ``hclk`` edge with ``hresetn`` low,
-``hreadyout`` must be high and ``hresp`` low, and from the second edge ``irq``
-low. The bench drives reset pins away from the edges of their own clock.
+The core domain takes ``core_rst_n`` one edge late, so the first
+``core_clk`` edge after the pin falls is judged as a normal edge. A row-port
+beat or output beat that moves there is checked, and the bench then drops the
+picture, as the block does. From the second edge with ``core_rst_n`` low to
+the fourth edge after it rises, every ``row<n>_ready`` and ``m_axis_tvalid``
+must be low. Every row core keeps its first header offered through the reset,
+so a port that takes it fails. The ``START`` writes and the picture count
+that the register checks use restart at that first edge too.
+
+``hreadyout`` must be high and ``hresp`` low 50 ps after ``hresetn`` falls and
+at every ``hclk`` edge while it is low, and ``irq`` must be low from the
+second edge. Transfers during the reset and the one whose address phase
+falls in the first cycle after it must complete with OKAY and no wait state
+and change nothing. The bench uses a ``START``, a legal ``PIC_WIDTH`` write,
+an illegal ``LAG`` write and an access to a hole there, which would otherwise
+arm a picture, take a wait state or take the ERROR response. The bench drives
+reset pins away from the edges of their own clock.
 
 ``SOFT_RESET`` gives no pin to watch. The run stalls the stream, clears the
 row cores and writes the register, then requires a stretch of 16 cycles in
@@ -243,7 +270,8 @@ The bench keeps a model of the read-write registers and judges every
 transfer where its data phase ends. OKAY takes no wait state and ERROR the
 two cycles of the specification. A word write to ``PIC_WIDTH``,
 ``PIC_HEIGHT``, ``CTU_SIZE`` or ``LAG`` must take its one wait state with
-``hresp`` low first. The synchronized copies are checked against what the
+``hresp`` low first. A non-word or unaligned write to them must take the
+ERROR response at once, with no such wait state. The synchronized copies are checked against what the
 bench saw at the ports, with a window of 11 ``hclk`` cycles (eight of lag,
 the read itself and margin):
 
@@ -259,7 +287,12 @@ the read itself and margin):
 In the ``ahb`` run the clear of ``picture_done`` moves one ``hclk`` cycle
 later in each of twelve pictures, and ``irq`` must rise after every picture.
 One of those clears meets the event in its own cycle, where the bit must stay
-set.
+set. ``START`` is written once with ``CTRL.enable`` clear, and ``STATUS``
+must then show the picture busy and no longer armed. Two pictures are also run
+back to back, the second armed while the first runs. ``STATUS.busy`` may stay
+high between them, but after each picture ``picture_done`` must be set and
+``PIC_COUNT`` exact 12 ``hclk`` cycles after the last beat, and once cleared
+the bit must stay clear until the next picture ends.
 
 Throughput
 ^^^^^^^^^^
@@ -277,8 +310,14 @@ Not checked
 
 * The draining port keeping its grant. No port timing says how early the
   next header must be there for the scheduler to count it eligible.
-* Line-store and deblocked-above writes. The lag check sees only the output,
-  which the specification requires as well.
+* Line-store and deblocked-above writes. A grant needs the slot of the row
+  above both written to the stores and accepted on the stream, and the bench
+  sees only the second.
+* How soon ``picture_done`` sets after the last beat. The specification gives
+  no bound, and the bench reads it 12 ``hclk`` cycles later, the window of
+  the synchronized copies and margin.
+* Transfers in the second ``hclk`` cycle after ``hresetn`` rises. The bench
+  waits two cycles before the next transfer it judges.
 * A reset that lands exactly on a clock edge. The bench avoids such edges so
   that both simulators order events alike.
 * Scan and ``test_mode``, which are held at 0. The scan shift simulation

@@ -28,18 +28,19 @@ $(BENCH_BUILD)/obj/bench: $(BENCH_BUILD)/sources.f $(wildcard rtl/*.sv tb/*.sv m
 	MAKEFLAGS= make -s -C $(@D) -f V$(BENCH_TOP).mk -j $(BENCH_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
 		>> $(BENCH_BUILD)/build.log 2>&1 || { tail -20 $(BENCH_BUILD)/build.log; exit 1; }
 
+# Each run's processor time is taken by the shell, because a failing run ends before the simulator's summary.
 bench: $(BENCH_BUILD)/obj/bench $(BENCH_BUILD)/runs.txt
-	@failed=0; number=0; \
+	@failed=0; number=0; total=0; TIMEFORMAT=%3U; \
 	while read -r run; do \
 		number=$$((number + 1)); log=$(BENCH_BUILD)/run$$number.log; \
-		$(BENCH_BUILD)/obj/bench +verilator+seed+1 $$run > $$log 2>&1; \
+		seconds=$$( { time $(BENCH_BUILD)/obj/bench +verilator+seed+1 $$run > $$log 2>&1; } 2>&1 ); \
+		total=$$(echo "$$total $$seconds" | awk '{ print $$1 + $$2 }'); \
 		if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL\|%Error' $$log; then verdict=PASS; \
 		else verdict=FAIL; failed=$$((failed + 1)); fi; \
-		seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \
-		echo "$$verdict $${seconds:-?} s  $$run"; \
+		echo "$$verdict $$seconds s  $$run"; \
 		test $$verdict = PASS || grep -m3 '^ERROR\|%Error' $$log; \
 	done < $(BENCH_BUILD)/runs.txt; \
-	echo "$$failed of $$number runs failed"; test $$failed -eq 0
+	echo "$$failed of $$number runs failed, $$total s of processor time"; test $$failed -eq 0
 
 bench-sim: $(BENCH_BUILD)/sources.f $(BENCH_BUILD)/runs.txt
 	@failed=0; number=0; \

@@ -152,8 +152,10 @@ module ilf_tb;
   logic        overrun_allowed = 1'b0;
 
   // ROW CORES
-  int restart;
-  int pictures_done;
+  int     restart;
+  int     pictures_done;
+  logic   park = 1'b0;
+  longint park_cycle = 0;
 
   for (genvar n = 0; n < PORTS; n++) begin : g_core
     ilf_tb_row_core u_core (
@@ -167,6 +169,8 @@ module ilf_tb;
       .total(total),
       .restart(restart),
       .hold(core_hold),
+      .park(park),
+      .park_row(geometry.ctu_rows - PORTS),
       .gap_percent(gap_percent),
       .gap_max(gap_max),
       .last_gap_percent(last_gap_percent),
@@ -188,6 +192,7 @@ module ilf_tb;
   int      granted;
   int      beats_out;
   logic    slot_ending;
+  int      held_events;
   longint  cycle;
 
   assign restart = pictures_done;
@@ -221,6 +226,7 @@ module ilf_tb;
     .granted(granted),
     .beats_out(beats_out),
     .slot_ending(slot_ending),
+    .held_events(held_events),
     .cycle(cycle)
   );
 
@@ -338,9 +344,9 @@ module ilf_tb;
     if (hclk_checks) begin
       if (!hresetn) begin
         hreset_edges <= hreset_edges + 1;
-        if (hreset_edges >= 1 && (!hreadyout || hresp))
+        if (!hreadyout || hresp)
           fail($sformatf("hreadyout %b hresp %b while hresetn is low", hreadyout, hresp));
-        if (hreset_edges >= 2 && irq)
+        if (hreset_edges >= 1 && irq)
           fail("irq high while hresetn is low");
       end else begin
         hreset_edges <= 0;
@@ -352,6 +358,13 @@ module ilf_tb;
       irq_rise_time = $realtime;
     irq_before <= irq;
   end
+
+  always @(negedge hresetn)
+    if (hclk_checks) begin
+      #0.05;
+      if (!hreadyout || hresp)
+        fail($sformatf("hreadyout %b hresp %b just after hresetn fell", hreadyout, hresp));
+    end
 
   // AHB MASTER
   localparam int MAX_OPS = 64;
@@ -369,6 +382,7 @@ module ilf_tb;
   realtime     op_time [MAX_OPS];
   logic        op_apply [MAX_OPS];               // a write that the block takes updates the model
   logic        op_check [MAX_OPS];               // a read is checked against the bench's view
+  logic        op_taken [MAX_OPS];               // 0 while the block's bus logic is held in reset
   int          op_count = 0;
 
   task automatic op_add(logic select, logic [1:0] trans, logic write, logic [11:0] address, logic [2:0] size,
@@ -381,6 +395,7 @@ module ilf_tb;
     op_wdata[op_count] = wdata;
     op_apply[op_count] = 1'b1;
     op_check[op_count] = 1'b1;
+    op_taken[op_count] = 1'b1;
     op_count++;
   endtask
 
@@ -469,12 +484,9 @@ module ilf_tb;
                        error_expected ? "the two-cycle ERROR" : "OKAY", op_error[index], op_waits[index],
                        op_wait_resp[index][1:0]));
     end else if (error_expected) begin
-      // A non-word write of a configuration register may also take the checking wait state first.
-      if (!(op_error[index] && op_waits[index] == 1 && op_wait_resp[index][0]) &&
-          !(op_write[index] && is_config(op_address[index]) && op_error[index] && op_waits[index] == 2 &&
-            op_wait_resp[index][1:0] == 2'b10))
-        fail($sformatf("%s expected the two-cycle ERROR, got hresp %b after %0d wait states", op_text(index),
-                       op_error[index], op_waits[index]));
+      if (!(op_error[index] && op_waits[index] == 1 && op_wait_resp[index][0]))
+        fail($sformatf("%s expected the two-cycle ERROR with no check cycle, got hresp %b after %0d wait states (%b)",
+                       op_text(index), op_error[index], op_waits[index], op_wait_resp[index][1:0]));
     end else if (!plain)
       fail($sformatf("%s expected OKAY with no wait state, got hresp %b after %0d wait states", op_text(index),
                      op_error[index], op_waits[index]));
@@ -647,6 +659,12 @@ module ilf_tb;
   // Every transfer is judged where it completes: the response, the model and the value read.
   function automatic void finish_op(int index);
     logic error_expected;
+    if (op_select[index] && !op_taken[index]) begin
+      if (op_error[index] || op_waits[index] != 0)
+        fail($sformatf("%s while the bus logic is in reset got hresp %b after %0d wait states, expected OKAY at once",
+                       op_text(index), op_error[index], op_waits[index]));
+      return;
+    end
     error_expected = op_select[index] && op_trans[index][1] &&
                      (op_write[index] ? write_is_error(op_address[index], op_size[index], op_wdata[index]) :
                                         read_is_error(op_address[index], op_size[index]));
@@ -711,9 +729,16 @@ module ilf_tb;
   task automatic assert_core_reset();
     core_rst_n = 1'b0;
     core_reset_time = $realtime;
+  endtask
+
+  // The core domain is reset from the second edge after the pin falls, so a picture may still start or end at the
+  // first. Its bookkeeping therefore restarts just after that edge.
+  always @(negedge core_rst_n) begin
+    @(posedge core_clk);
+    #0.01;
     starts = 0;
     pic_count_base = pictures_done;
-  endtask
+  end
 
   task automatic assert_hclk_reset();
     hresetn = 1'b0;
@@ -869,12 +894,34 @@ module ilf_tb;
   endtask
 
   // TESTS
+  // A run that slows the core of row R-8 and not that of row R-1 is there to make the last row's counts wait.
+  function automatic bit held_count_expected();
+    return geometry.ctu_rows > PORTS && slow_mask[(geometry.ctu_rows - PORTS) % PORTS] &&
+           !slow_mask[(geometry.ctu_rows - 1) % PORTS];
+  endfunction
+
+  // Row R-8 keeps its last transfer back until the last row has completed a CTU, or for at most PARK_LIMIT cycles.
+  localparam longint PARK_LIMIT = 20000;
+
+  always @(posedge core_clk)
+    if (park && (held_events > 0 || cycle - park_cycle > PARK_LIMIT))
+      park <= 1'b0;
+
   task automatic test_stream();
     power_up(1'b0);
     configure();
+    if (held_count_expected()) begin
+      park = 1'b1;
+      park_cycle = cycle;
+    end
     core_hold = 1'b0;
     run_pictures(total, 1'b1);
     final_checks();
+    if (held_count_expected() && held_events == 0)
+      fail($sformatf("no slot of row %0d ended while row %0d was incomplete, so the held count was never reached",
+                     geometry.ctu_rows - 1, geometry.ctu_rows - PORTS - 1));
+    else if (held_events > 0)
+      $display("held count reached %0d times", held_events);
   endtask
 
   task automatic test_workload();
@@ -1124,6 +1171,28 @@ module ilf_tb;
     read_expect(ADDR_INT_STATUS, INT_PICTURE_DONE, "after the two armed pictures");
     ahb_write(ADDR_INT_STATUS, INT_PICTURE_DONE);
 
+    // BACK-TO-BACK PICTURES
+    // The second START is armed before the first picture ends, so busy may stay high in between, but every picture
+    // sets picture_done once and counts once.
+    start_picture();
+    do
+      ahb_read(ADDR_STATUS, value);
+    while (value[1]);
+    start_picture();
+    for (int index = 0; index < 2; index++) begin
+      earlier = pictures_done;
+      wait_pictures(earlier + 1);
+      hclk_cycles(12);
+      read_expect(ADDR_INT_STATUS, INT_PICTURE_DONE, $sformatf("back-to-back picture %0d ended", index));
+      read_expect(ADDR_PIC_COUNT, 32'(pictures_done - pic_count_base),
+                  $sformatf("back-to-back picture %0d ended", index));
+      ahb_write(ADDR_INT_STATUS, INT_PICTURE_DONE);
+      hclk_cycles(16);
+      ahb_read(ADDR_INT_STATUS, value);
+      if (value[0] && pictures_done == earlier + 1)
+        fail($sformatf("picture_done set again after back-to-back picture %0d was cleared", index));
+    end
+
     // CLEAR AROUND THE PICTURE-DONE EVENT
     // The clear moves one hclk cycle a picture, so one of them meets the event in its own cycle.
     ahb_write(ADDR_INT_ENABLE, INT_PICTURE_DONE);
@@ -1236,18 +1305,29 @@ module ilf_tb;
     read_expect(ADDR_STATUS, STATUS_BUSY | STATUS_ARMED, "START behind a running picture");
     settle(1'b1, 1'b1);
     assert_hclk_reset();
-    #(10.0 * hclk_period);
+
+    // Transfers while hresetn is low are not taken, so neither START may reach the core.
+    hclk_cycles(2);
+    op_count = 0;
+    op_add(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_START, 3'd2, 32'd1);
+    op_add(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_PIC_WIDTH, 3'd2, 32'd64);
+    op_add(1'b1, HTRANS_NONSEQ, 1'b0, 12'h030, 3'd2, 32'd0);
+    op_add(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_START, 3'd2, 32'd1);
+    for (int index = 0; index < op_count; index++)
+      op_taken[index] = 1'b0;
+    ahb_run();
+    #(5.0 * hclk_period);
     settle(1'b0, 1'b1);
     release_hclk_reset();
     starts = started;
 
     // First cycle after the reset: the write lands while the synchronizer still holds the reset.
     op_count = 0;
-    op_add(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_INT_ENABLE, 3'd2, 32'h7);
-    op_apply[0] = 1'b0;
+    op_add(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_PIC_WIDTH, 3'd2, 32'd64);
+    op_taken[0] = 1'b0;
     ahb_run();
     hclk_cycles(2);
-    read_expect(ADDR_INT_ENABLE, 32'd0, "write in the first hclk cycle after hresetn rose");
+    read_expect(ADDR_PIC_WIDTH, PIC_WIDTH_RESET, "write in the first hclk cycle after hresetn rose");
     read_expect(ADDR_CTRL, 32'd0, "after hresetn");
     hclk_cycles(12);
     check_all_registers();
@@ -1274,11 +1354,16 @@ module ilf_tb;
     #(20.0 * hclk_period);
     settle(1'b0, 1'b1);
     release_hclk_reset();
-    hclk_cycles(14);
+    op_count = 0;
+    op_add(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_LAG, 3'd2, 32'd0);
+    op_taken[0] = 1'b0;
+    ahb_run();
+    hclk_cycles(13);
     read_expect(ADDR_INT_STATUS, 32'd0, "picture ended while hresetn was low");
     read_expect(ADDR_STATUS, 32'd0, "picture ended while hresetn was low");
     configure();
     run_pictures(1, 1'b1);
+    hclk_cycles(12);
     read_expect(ADDR_INT_STATUS, INT_PICTURE_DONE, "picture after hresetn");
     final_checks();
   endtask
@@ -1292,14 +1377,22 @@ module ilf_tb;
 
     // First cycle after the reset, when the synchronizer of a reset bus still holds it
     op_count = 0;
-    op_add(1'b1, HTRANS_NONSEQ, host ? 1'b1 : 1'b0, host ? ADDR_INT_ENABLE : ADDR_STATUS, 3'd2, 32'h7);
-    op_apply[0] = 1'b0;
+    if (!host)
+      op_add(1'b1, HTRANS_NONSEQ, 1'b0, ADDR_STATUS, 3'd2, 32'd0);
+    else if (core)
+      op_add(1'b1, HTRANS_NONSEQ, 1'b1, 12'h030, 3'd2, 32'h7);
+    else
+      op_add(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_START, 3'd2, 32'd1);
+    op_taken[0] = !host;
     ahb_run();
     if (!host && op_rdata[0][1:0] != 2'b00)
       fail($sformatf("%s: STATUS reads %h in the first cycle after the reset", what, op_rdata[0]));
     hclk_cycles(3);
-    if (host)
-      read_expect(ADDR_INT_ENABLE, 32'd0, $sformatf("%s: write in the first cycle after the reset", what));
+    if (host) begin
+      ahb_read(ADDR_STATUS, value);
+      if (value[1])
+        fail($sformatf("%s: STATUS.armed is set after a START in the first cycle after the reset", what));
+    end
     hclk_cycles(12);
     check_all_registers();
     if (host)
@@ -1454,7 +1547,7 @@ module ilf_tb;
         config_noise = 1;
         repeat_count = 2;
       end
-      "ahb":        repeat_count = 8;
+      "ahb":        repeat_count = 9;
       "core_reset": repeat_count = 2;
       "hreset":     repeat_count = 2;
       "reset_min":  repeat_count = 5;

@@ -13,6 +13,8 @@ module ilf_tb_row_core
   input  int           total,             // pictures to send, replaying the files
   input  int           restart,           // picture to begin again after a reset
   input  logic         hold,              // offer no new beat
+  input  logic         park,              // offer no header of the last transfer of park_row
+  input  int           park_row,
   input  int           gap_percent,
   input  int           gap_max,
   input  int           last_gap_percent,  // extra gap before the last beat of a transfer
@@ -69,6 +71,10 @@ module ilf_tb_row_core
 
   function automatic bit can_offer();
     return load && picture_beats > 0 && picture < total;
+  endfunction
+
+  function automatic bit parked();
+    return park && beat == 0 && row == park_row && column == geometry.ctu_cols - 1;
   endfunction
 
   task automatic rewind();
@@ -131,7 +137,7 @@ module ilf_tb_row_core
         if (idle > 0) begin
           idle--;
           valid <= 1'b0;
-        end else if (!hold && can_offer()) begin
+        end else if (!hold && !parked() && can_offer()) begin
           valid <= 1'b1;
           data <= current_beat();
         end else

@@ -31,6 +31,7 @@ module ilf_tb_stream_check
   output int           granted,            // transfers granted in the running picture
   output int           beats_out,
   output logic         slot_ending,        // the next beats close a slot
+  output int           held_events,        // last-row slots that completed CTUs ahead of row R-9
   output longint       cycle
 );
 
@@ -92,6 +93,7 @@ module ilf_tb_stream_check
   logic         in_window = 1'b0;
   int           quiet_run = 0;
   int           quiet_longest = 0;
+  int           reset_edges = 0;           // core_clk edges since core_rst_n fell
 
   initial begin
     pictures_done = 0;
@@ -103,6 +105,7 @@ module ilf_tb_stream_check
     granted = 0;
     beats_out = 0;
     slot_ending = 1'b0;
+    held_events = 0;
     cycle = 0;
   end
 
@@ -261,6 +264,7 @@ module ilf_tb_stream_check
   task automatic slot_done(slot_t slot);
     int increment;
     int core;
+    int counted;
     if (slots_done[slot.row] != slot.column)
       fail($sformatf("cycle %0d: slot %0d of row %0d ended out of column order", cycle, slot.column, slot.row));
     slots_done[slot.row]++;
@@ -272,9 +276,16 @@ module ilf_tb_stream_check
       count_now[(slot.row - 1) % PORTS] += 16'(increment);
     if (slot.row == geometry.ctu_rows - 1) begin
       core = slot.row % PORTS;
-      if (slot.row >= PORTS && slots_done[slot.row - PORTS + 1] < geometry.ctu_cols)
+      if (slot.row >= PORTS && slots_done[slot.row - PORTS + 1] < geometry.ctu_cols) begin
         held[core] += 16'(increment);
-      else
+        if (increment > 0) begin
+          counted = slots_done[slot.row - PORTS + 1] == 0 ? 0 : slots_done[slot.row - PORTS + 1] - 1;
+          held_events++;
+          $display("held count: cycle %0d picture %0d, slot %0d of row %0d ends while row %0d of core %0d %s",
+                   cycle, slot.picture, slot.column, slot.row, slot.row - PORTS, core,
+                   $sformatf("has %0d of %0d CTUs counted", counted, geometry.ctu_cols));
+        end
+      end else
         count_now[core] += 16'(increment);
     end
     if (geometry.ctu_rows > PORTS && slot.row == geometry.ctu_rows - PORTS && slots_done[slot.row] == geometry.ctu_cols) begin
@@ -384,12 +395,26 @@ module ilf_tb_stream_check
   // EVERY CORE CYCLE
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (!rst_n && reset_edges < 1000)
+      reset_edges++;
+    else if (rst_n)
+      reset_edges = 0;
     if (load) begin
       if (!rst_n) begin
-        if (seen_reset && row_ready != 8'd0)
-          fail($sformatf("cycle %0d: row_ready %b while core_rst_n is low", cycle, row_ready));
-        if (seen_reset && tvalid)
-          fail($sformatf("cycle %0d: m_axis_tvalid high while core_rst_n is low", cycle));
+        // The core domain takes the reset one edge after the pin, so a handshake at that first edge is still judged.
+        if (seen_reset && reset_edges == 1) begin
+          if ((row_valid & row_ready) != 8'd0 || (tvalid && tready))
+            $display("first edge of core reset: cycle %0d, row-port beats %b, output beat %b", cycle,
+                     row_valid & row_ready, tvalid && tready);
+          check_progress();
+          check_ports();
+          check_output();
+        end else if (seen_reset) begin
+          if (row_ready != 8'd0)
+            fail($sformatf("cycle %0d: row_ready %b at edge %0d after core_rst_n fell", cycle, row_ready, reset_edges));
+          if (tvalid)
+            fail($sformatf("cycle %0d: m_axis_tvalid high at edge %0d after core_rst_n fell", cycle, reset_edges));
+        end
         seen_reset = 1'b1;
         since_release = 0;
         clear_state();
