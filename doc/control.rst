@@ -201,9 +201,16 @@ State
    * - ``received[n]``
      - 9
      - last beats of that row taken at the pins
-   * - ``completed[n]``
+   * - ``written[n]``
      - 9
      - slots of that row whose last store write is done (``slot_written``)
+   * - ``accepted[n]``
+     - 9
+     - slots of that row whose last beat has been accepted on the stream
+       (``slot_output_done``)
+   * - ``completed[n]``
+     - 9
+     - slots of that row that are both written and accepted
    * - ``threshold[n]``
      - 9
      - ``issued[n]`` + lag + 1
@@ -220,12 +227,22 @@ State
      - 1, 3
      - the pick register
 
+A slot completes when its last store write is done and its last beat has
+been accepted on the stream, whichever comes later. The grant rule of the
+interface needs both, because a slot of the row above can have written the
+stores while its last beat still waits for ``m_axis_tready``. Both events
+arrive in slot order, so ``completed`` is the smaller of ``written`` and
+``accepted``. It is a register of its own and increments when both counts
+are ahead of it, so the lag compare still reads a flop.
+
 A port changes rows (row + 8, counts cleared) in the cycle in which the last
 slot of its row completes, and not when its last beat drains. Until then its
 next header waits, because ``issued`` equals N. The change also waits until
 ``received`` has reached N. The last-beat pulse takes 3 cycles and a slot
 completes long after its last beat, so in practice this never delays a row,
-but it keeps a late pulse from landing in the counts of the next row.
+but it keeps a late pulse from landing in the counts of the next row. For
+the same reason the change waits for the last ``slot_output_done`` of the
+row, so no output pulse of the old row is counted in the new one.
 
 Eligibility and pick
 ^^^^^^^^^^^^^^^^^^^^
@@ -270,9 +287,12 @@ Picture barrier
 ^^^^^^^^^^^^^^^
 
 A picture starts when a START is pending, no picture runs, no port owns the
-collector, the chains are empty and ``pipe_empty`` is high. The pending
-configuration is copied into the ``cfg_*`` registers, every port counter is
-cleared and ``start_taken`` pulses. The picture ends at the
+collector, the chains are empty and ``pipe_empty`` is high. At that edge the
+pending configuration is copied into the ``cfg_*`` registers and
+``start_taken`` pulses. One edge later ``start_taken`` clears every port
+counter and sets ``running_q``. The clear reaches every counter of the
+eight ports, so it comes from a flop rather than from the barrier compare.
+This costs one cycle a picture. The picture ends at the
 ``slot_output_done`` of the slot with both last flags, which pulses
 ``picture_done``. Because the barrier waits for the last output beat, each
 ``ref_progress<n>`` shows its full count before the next picture starts.
@@ -368,7 +388,14 @@ The status snapshot holds ``busy``, three event flags (picture started,
 picture done, header error), the core's picture count and the eight
 ``ref_progress`` values. The core sends a new snapshot whenever the
 handshake is free. An event waits in its flag until a snapshot has taken it,
-so none is lost outside a reset. Counting the flops on the way, a round trip
+so none is lost outside a reset. While the core domain sees the ``hclk``
+domain in reset (``hclk_reset_seen``) it clears the flags, so an event of
+that time is dropped rather than reported once ``hresetn`` has ended. The
+``hclk`` side discards what arrives during its own reset, because
+``int_status_q`` and the destination half of the handshake are held in
+reset. Events within the synchronizer delay after the release (two ``hclk``
+edges and about three ``core_clk`` edges) are dropped as well. Counting the
+flops on the way, a round trip
 takes at most about 4.5 ``hclk`` cycles, which keeps ``STATUS``,
 ``PIC_COUNT`` and ``FILTERED`` within 7.5 ``hclk`` cycles of the core
 domain. This was not measured.
@@ -416,7 +443,8 @@ Resets
      - as ``core_rst_n`` for 16 cycles (``soft_reset_count_q``)
      - as for ``core_rst_n``
    * - ``hresetn``
-     - pending start dropped, enable kept, picture goes on
+     - pending start and status events dropped, enable kept, picture goes
+       on
      - all registers to reset values, ``irq`` low, ``hreadyout`` high
 
 The soft reset handshake is cleared by the pin reset alone, so the reset it
@@ -499,3 +527,6 @@ Open points
 - The bench does not drive the pipeline units, so output timing, the
   ``slot_written`` and ``slot_output_done`` timing and the line-store ordering
   were not checked here.
+- The smoke bench still instantiates the scheduler without
+  ``slot_output_port``, which is ``slot_output_row[2:0]`` at the top. With
+  that port connected it passes all cases of the table above, with two seeds.

@@ -15,7 +15,11 @@ wide. They left IR drop, the SLVT share and hold at the macros open, because
 these depend on the strap pitch, the cell mix and where the stations are
 placed. No finding eases a requirement.
 
-None of the runs below has passed yet, so each is marked planned.
+Bench runs are named by their plusargs, to which the bench adds
+``+period_ns=0.952``. Each is marked with its result in ``make bench`` and
+``make bench-sim`` of 24 December 2026, where all twelve runs passed. The
+Murphi models and the latency bench were not run with them and keep their
+earlier mark.
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +44,9 @@ None of the runs below has passed yet, so each is marked planned.
        deferred deblocked column and its left neighbour, 320 bits a block row
        and 5,120 bits a row port. Nine left-context macros were rejected,
        because the macro count is fixed at 43.
-     - ``test=sao_edges`` with edge classes 0, 2 and 3 and bS 2 on every CTU
-       edge and on y = 8 (planned)
+     - ``+test=stream +case=tests/cases/sao_edges +gaps=20 +stalls=20
+       +seed=6``, with edge classes 0, 2 and 3 and bS 2 on every CTU edge and
+       on y = 8 (passing)
    * - R2
      - The lag rule compared picture-wide counts. At 1920x1080 with lag 1,
        row 9 on port 1 checked port 0, whose count of 30 from row 0 let row 9
@@ -51,9 +56,13 @@ None of the runs below has passed yet, so each is marked planned.
      - Each port keeps the picture row it holds and counts that restart at
        every row. Row r-1 is looked up on port (r-1) mod 8, and a port that
        holds a later row has finished it.
-     - ``test=lag3`` and ``test=rows17``, 17 CTU rows at lag 3 and lag 1 with
-       slow row cores (planned). Murphi models, ``make model``, at three rows
-       and four CTU columns (planned)
+     - ``+test=stream +case=tests/cases/s16_lag3 +slow=1 +slow_max=300
+       +gaps=10 +stalls=10 +seed=3`` at lag 3, ``+test=stream
+       +case=tests/cases/s16_lag3 +lag=1 +slow=2 +slow_max=400 +gaps=10
+       +stalls=10 +seed=2`` and ``+test=stream
+       +case=tests/cases/s64_17rows_lag1 +slow=1 +slow_max=600 +stalls=10
+       +seed=4`` at lag 1, 17 CTU rows with slow row cores (passing). Murphi
+       models, ``make model``, at three rows and four CTU columns (planned)
    * - R3
      - The next header of the same row reached the scheduler 8 to 12 cycles
        after the last beat, giving 265 to 269 cycles a CTU. The rule that no
@@ -63,8 +72,9 @@ None of the runs below has passed yet, so each is marked planned.
        cycles ahead with the header already in the port register. Completed
        slots are counted instead of slots in flight. Row changes and the
        picture barrier get about two cycles a CTU of the 260.
-     - ``test=workload``, ``ctu_cycles`` over whole 1920x1080 pictures at
-       64x64 against 260 (planned)
+     - ``+test=workload +case=tests/cases/sustained_1080p +seed=7``,
+       ``ctu_cycles`` over a whole 1920x1080 picture at 64x64 against 260
+       (passing, 258.65)
    * - R4
      - The last picture row's bottom block row was never output, and row 0 of
        the next picture could overwrite it. ``ref_progress`` counted a CTU
@@ -75,9 +85,10 @@ None of the runs below has passed yet, so each is marked planned.
        starts only after the last slot has ended. A CTU is counted only when
        all its samples have been accepted, for rows above the last in the
        slots of the row below.
-     - ``test=smoke`` with back-to-back pictures, every sample checked and
-       ``ref_progress`` checked after each accepted block (planned).
-       ``make model`` (planned)
+     - ``+test=stream +case=tests/cases/s64_small +repeat=2 +gaps=30
+       +stalls=30 +seed=1``, four pictures back to back, every sample checked
+       and ``ref_progress`` checked in every cycle (passing). ``make model``
+       (planned)
    * - R5
      - The first output column of a slot belongs to the CTU on the left, whose
        SAO type and slice beta and tc offsets can differ (band offset at
@@ -86,8 +97,9 @@ None of the runs below has passed yet, so each is marked planned.
      - medium
      - Each port keeps the previous header's SAO and slice fields for its row
        and the row above in registers, about 230 bits.
-     - ``test=sao_edges`` with a different SAO type and different slice
-       offsets in every pair of neighbouring CTUs (planned)
+     - ``+test=stream +case=tests/cases/sao_edges +gaps=20 +stalls=20
+       +seed=6``, with a different SAO type and different slice offsets in
+       every pair of neighbouring CTUs (passing)
    * - R6
      - A reset held while ``m_axis_tready`` was low left the pipeline clock
        gates closed. Gated flops never saw the synchronous reset, and stale
@@ -97,8 +109,11 @@ None of the runs below has passed yet, so each is marked planned.
      - While a reset is asserted every clock-gate enable is forced on,
        ``row<n>_ready`` and ``m_axis_tvalid`` are held low, and the output
        buffer uses ``m_axis_tready`` without a registered copy.
-     - ``test=reset_core``, core reset alone in mid-traffic with tready low,
-       then an access on every port in the first cycle after it (planned)
+     - ``+test=core_reset +case=tests/cases/s64_small +gaps=20 +stalls=20
+       +seed=9``, core reset alone in mid-traffic with tready low, then an
+       access on every port in the first cycle after it, and ``+test=reset_min
+       +case=tests/cases/s64_small +seed=11``, resets of minimum length with
+       beats moving at the first edge after ``core_rst_n`` falls (passing)
    * - R7
      - A row core that dropped valid for two cycles inside a transfer found no
        stall path. ``deblock_v`` went on without its next block, and line-store
@@ -107,8 +122,10 @@ None of the runs below has passed yet, so each is marked planned.
      - The pipeline advances on one enable, which needs the next input beat
        and room at the output. SRAM read data in flight when it drops are held
        in registers.
-     - ``test=smoke`` and ``test=stress`` with random valid gaps on every port
-       and random tready stalls (planned)
+     - ``+test=stream +case=tests/cases/s64_small +repeat=2 +gaps=30
+       +stalls=30 +seed=1`` and ``+test=stress +case=tests/cases/s32_partial
+       +seed=12``, with random valid gaps on every port and random tready
+       stalls (passing)
    * - R8
      - The path from the last beat to the counter went through the stalled
        collector. With tready low for 20 cycles, ``received`` updated 22 cycles
@@ -126,8 +143,9 @@ None of the runs below has passed yet, so each is marked planned.
      - Each port keeps those deblocked-above samples (30 bits) and the
        deblocked column left of the window in row r-1's bottom block row
        (80 bits) in registers.
-     - ``test=sao_edges`` with classes 2 and 3 at the first column of every
-       window (planned)
+     - ``+test=stream +case=tests/cases/sao_edges +gaps=20 +stalls=20
+       +seed=6``, with classes 2 and 3 at the first column of every window
+       (passing)
    * - S1
      - The last picture row counts with its own slots, and the rows above it
        with the slots of the next core. At 1920x1080, S = 64 and lag 1, core 1
@@ -137,9 +155,12 @@ None of the runs below has passed yet, so each is marked planned.
      - high
      - The last row's counts are held back until the same core's previous row
        (R-9) has been counted in full.
-     - ``test=smoke`` with ``ref_progress`` checked after each accepted block
-       (planned). The case needs at least 9 CTU rows and 9 CTU columns, with
-       the core of row R-8 stalled in mid-row.
+     - ``+test=stream +case=tests/cases/s16_lag3 +lag=1 +slow=2 +slow_max=400
+       +gaps=10 +stalls=10 +seed=2``, 17 rows of 17 CTUs with the core of
+       row 9 keeping its last transfer back. Row 16 completes CTUs while
+       row 8 is not counted in full, the run prints each such slot and fails
+       if there is none, and ``ref_progress`` is checked in every cycle
+       (passing)
    * - S2
      - A count that restarts at each picture drops to 0 at the barrier, where
        a value near 0 can belong to either picture. A fetch waiting for the old
@@ -149,8 +170,9 @@ None of the runs below has passed yet, so each is marked planned.
      - ``ref_progress`` counts modulo 2^16 from reset over all pictures.
        Reference fetch keeps the count at which each picture began and
        compares against it. No port is added.
-     - ``test=smoke`` with back-to-back pictures, the counts checked to run on
-       across the barrier (planned)
+     - ``+test=stream +case=tests/cases/s64_small +repeat=2 +gaps=30
+       +stalls=30 +seed=1``, four pictures back to back, the counts checked to
+       run on across the barrier (passing)
    * - S3
      - A row core raises valid for a header before it holds the whole
        transfer. The header makes the transfer eligible, and the granted
@@ -161,5 +183,5 @@ None of the runs below has passed yet, so each is marked planned.
      - A row core raises valid for a header only when it holds the whole
        transfer. The block cannot enforce this, because holding whole
        transfers at the ports would take about 594 kbit.
-     - ``test=stress``, whose row-core drivers offer a header only with the
-       whole transfer held (planned)
+     - ``+test=stress +case=tests/cases/s32_partial +seed=12``, whose row-core
+       drivers offer a header only with the whole transfer held (passing)

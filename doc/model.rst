@@ -129,7 +129,8 @@ follow them.
 1. Per port the scheduler keeps the picture row held and three counts that
    restart at each row. ``issued`` counts headers drained, ``received``
    counts last beats through the pulse path, and ``completed`` counts slots
-   whose last line-store and deblocked-above write is in the macro.
+   whose last line-store and deblocked-above write is in the macro and
+   whose last beat has been accepted on the stream.
 2. The waiting header of port p is a candidate when p holds a row of the
    current picture, ``issued[p]`` is below the CTU column count, and either
    the row is 0, or port (r-1) mod 8 holds a later row or has no further row
@@ -145,7 +146,9 @@ follow them.
    compare masks the port being granted, and it keeps a granted port masked
    until its header has drained.
 5. ``completed`` increments in the cycle after the last write of the slot
-   reaches the farthest macro, not when the write leaves the pipeline.
+   reaches the farthest macro, not when the write leaves the pipeline, or
+   in the cycle after the accepting edge of the slot's last beat if that
+   comes later.
 6. A read and a write of the same line-store address in one cycle return
    the old data. The read of a column by a slot must reach the macro no
    later than the write of that column by the same slot or by the next slot
@@ -169,6 +172,13 @@ follow them.
     has completed and its last beat has been accepted on the stream. At
     that point each ``ref_progress<n>`` shows the full count of its row
     core. This rule replaces the barrier as first planned (see below).
+
+The models count a slot as completed at its last write. The interface
+also requires the slot's last beat to have been accepted on the stream
+before the row below may use it, and the RTL follows that (rules 1 and 5).
+Waiting for the stream as well makes a candidate later and delays a port's
+change of rows. We have not rerun the models with this condition. The
+testbench runs and the control smoke bench pass with it.
 
 Correction to the picture barrier
 ---------------------------------

@@ -114,7 +114,8 @@ step's tag at the stages it needs from the bus ``stage_tag``.
        here
    * - 10
      - ``sao``
-     - three-column window with the lines above and below
+     - three-column window with the lines above and below, and the SAO
+       fields of the window's CTU
    * - 11
      - ``sao``
      - offset choice inside ``sao_lane``
@@ -316,10 +317,11 @@ it.
 Reads happen in input row 0 of a slot. The luma and chroma banks are read for
 the column of every step, and for column B k - 2 in the header step, which
 feeds the rerun of the CTU-edge filter for the deferred column. The
-deblocked-above banks are read in the header step and whenever the column
-starts a new word. Writes happen in the last input row for the columns of the
-output window: the window columns up to the last output column and, from the
-left context, the deferred column B k - 2. A deblocked-above word is written
+deblocked-above banks are read in the header step (except at k = 0, which
+has no deferred column) and whenever the column starts a new word. Writes
+happen in the last input row for the columns of the output window: the
+window columns up to the last output column and, from the left context, the
+deferred column B k - 2. A deblocked-above word is written
 when its last column arrives. The first and last word of a window hold two
 columns that belong to other slots, so those are merged from the words read
 in input row 0. The previous slot of the same row writes the first word late
@@ -333,6 +335,16 @@ need it and a buffered write goes in the next free cycle, which is at most
 three cycles later. The write buffers drain whether or not ``pipe_enable`` is
 high, so every bank output goes through a hold register (``read_hold``) that
 catches data read just before the enable drops.
+
+A buffer must drain before its group is loaded again. The deblocked-above
+buffer is loaded at the end of each word and at the last output column,
+which can be only two steps apart (columns B k + B - 5 and B k + B - 3).
+Its reads are therefore never on two steps in a row. The header read of a
+slot at k = 0 would be, because it comes right before the read of column 0,
+and it is not issued: that slot has no deferred column. With it, a slot at
+k = 0 that follows a middle slot of another row with no idle step held the
+write of column B k + B - 5 until the next load and lost it (S = 32, under
+output stalls). The assertion ``pending_overflow`` checks every buffer.
 
 ``slot_written`` pulses once the slot's last step has left stage 9 and every
 write buffer is empty.

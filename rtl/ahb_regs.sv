@@ -463,7 +463,9 @@ module ahb_regs (
 
   // CORE SIDE OF STATUS
   // A snapshot is sent whenever the handshake is free. Events wait in their
-  // flags until a snapshot has taken them.
+  // flags until a snapshot has taken them. While the hclk domain is seen in
+  // reset the flags are cleared, so an event of that time is lost and not
+  // reported once the reset ends.
   logic        started_flag_q;
   logic        done_flag_q;
   logic        header_flag_q;
@@ -483,9 +485,9 @@ module ahb_regs (
       header_flag_q <= 1'b0;
       core_pic_count_q <= 16'd0;
     end else begin
-      started_flag_q <= start_taken || (started_flag_q && !status_ready);
-      done_flag_q <= picture_done || (done_flag_q && !status_ready);
-      header_flag_q <= header_error_event || (header_flag_q && !status_ready);
+      started_flag_q <= !hclk_reset_seen && (start_taken || (started_flag_q && !status_ready));
+      done_flag_q <= !hclk_reset_seen && (picture_done || (done_flag_q && !status_ready));
+      header_flag_q <= !hclk_reset_seen && (header_error_event || (header_flag_q && !status_ready));
       if (picture_done) begin
         core_pic_count_q <= core_pic_count_q + 16'd1;
       end

@@ -92,6 +92,9 @@ module line_store (
 
   // DEBLOCKED-ABOVE READ ADDRESS
   // One read per word: the header step, then every column that starts a word.
+  // The header of the first slot of a row has no deferred column and reads nothing. Its read would
+  // come right before the read of column 0, and two reads in a row can hold a buffered write past
+  // the next load (a word end followed two steps later by the last output column).
   logic [7:0] above_address_q;                  // stage 5
   logic       above_valid_q;
   logic [7:0] above_station_address_q;          // stage 6
@@ -104,7 +107,7 @@ module line_store (
       above_valid_q <= 1'b0;
       above_station_valid_q <= 1'b0;
     end else begin
-      above_valid_q <= tag4.header || (tag4.row_first && tag4.block && tag4.x[1:0] == 2'd0);
+      above_valid_q <= (tag4.header && !tag4.first_col) || (tag4.row_first && tag4.block && tag4.x[1:0] == 2'd0);
       above_station_valid_q <= above_valid_q;
     end
   end

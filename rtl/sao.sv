@@ -187,8 +187,6 @@ module sao #(
   logic [9:0]    center_x;
   logic [10:0]   center_y;
   logic [3:0]    mask;
-  logic          previous_ctu_q;
-  logic          above_row_q;
   logic          cross_left_q;
   logic          cross_right_q;
   logic          cross_up_q;
@@ -202,10 +200,7 @@ module sao #(
   assign center_y = tag9.y - 11'd1;
   assign mask = 4'((5'd1 << (cfg_ctu_log2 - 3'd2)) - 5'd1);
 
-  // columns B k - 2 and B k - 1 belong to CTU k - 1, and input row 0 outputs the row above
   always_ff @(posedge pipe_clk) begin
-    previous_ctu_q <= !tag9.first_col && tag9.col <= 5'd1;
-    above_row_q <= tag9.row_first;
     cross_left_q <= (center_x[3:0] & mask) == 4'd0;
     cross_right_q <= (center_x[3:0] & mask) == mask;
     cross_up_q <= (center_y[3:0] & mask) == 4'd0;
@@ -216,15 +211,43 @@ module sao #(
     out_down_q <= center_y == cfg_height_blocks - 11'd1;
   end
 
+  // FIELDS OF THE CENTRE CTU
+  // The SAO fields of the next window are selected here and registered with it, so no select
+  // reaches the lanes. Each group of four lanes (luma lanes 0 to 15 in four groups, then Cb and Cr)
+  // has its own copy of the band position and offsets, and each lane its own copy of the type and
+  // class, which steer the neighbour and offset multiplexers. The header step takes the fields that
+  // its own edge loads.
+  localparam int GROUPS = 6;
+
+  logic [201:0]     current_fields;
+  logic [201:0]     previous_fields;
+  logic             previous_ctu;
+  logic             above_row;
   logic [201:0]     fields;
-  logic [7:0]       avail_bits;
-  logic [2:0][30:0] component;
+  logic [2:0][30:0] selected;                   // per plane, for the next window
+  logic [7:0]       avail_q;
+  logic [30:2]      component_q [GROUPS];      // band position and offsets
 
-  assign fields = previous_ctu_q ? previous_fields_q : current_fields_q;
-  assign avail_bits = above_row_q ? fields[15:8] : fields[7:0];
+  assign current_fields = tag9.header ? slot_header[237:36] : current_fields_q;
+  assign previous_fields = tag9.header ? previous_sao : previous_fields_q;
 
-  for (genvar c = 0; c < 3; c++) begin : g_component
-    assign component[c] = above_row_q ? fields[109 + 31 * c +: 31] : fields[16 + 31 * c +: 31];
+  // columns B k - 2 and B k - 1 belong to CTU k - 1, and input row 0 outputs the row above
+  assign previous_ctu = !tag9.first_col && tag9.col <= 5'd1;
+  assign above_row = tag9.row_first;
+  assign fields = previous_ctu ? previous_fields : current_fields;
+
+  for (genvar c = 0; c < 3; c++) begin : g_selected
+    assign selected[c] = above_row ? fields[109 + 31 * c +: 31] : fields[16 + 31 * c +: 31];
+  end
+
+  always_ff @(posedge pipe_clk)
+    avail_q <= above_row ? fields[15:8] : fields[7:0];
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_fields
+    localparam int PLANE = g < 4 ? 0 : g - 3;
+
+    always_ff @(posedge pipe_clk)
+      component_q[g] <= selected[PLANE][30:2];
   end
 
   // NEIGHBOUR BLOCKS
@@ -245,14 +268,14 @@ module sao #(
         allowed = 1'b1;
         if (step_x || step_y)
           case ({step_y ? 2'(dy + 1) : 2'd1, step_x ? 2'(dx + 1) : 2'd1})
-            4'b0000: allowed = avail_bits[4];
-            4'b0001: allowed = avail_bits[1];
-            4'b0010: allowed = avail_bits[5];
-            4'b0100: allowed = avail_bits[0];
-            4'b0110: allowed = avail_bits[2];
-            4'b1000: allowed = avail_bits[6];
-            4'b1001: allowed = avail_bits[3];
-            4'b1010: allowed = avail_bits[7];
+            4'b0000: allowed = avail_q[4];
+            4'b0001: allowed = avail_q[1];
+            4'b0010: allowed = avail_q[5];
+            4'b0100: allowed = avail_q[0];
+            4'b0110: allowed = avail_q[2];
+            4'b1000: allowed = avail_q[6];
+            4'b1001: allowed = avail_q[3];
+            4'b1010: allowed = avail_q[7];
             default: allowed = 1'b1;
           endcase
         usable[dy + 1][dx + 1] = !outside && allowed;
@@ -327,14 +350,25 @@ module sao #(
     localparam int INDEX = PLANE == 0 ? s : s < 20 ? s - 16 : s - 20;
     localparam int SX = INDEX % SIZE;
     localparam int SY = INDEX / SIZE;
+    localparam int GROUP = s / 4;
 
     logic [3:0][9:0] neighbor_a;
     logic [3:0][9:0] neighbor_b;
     logic [3:0]      pair_usable;
     logic [9:0]      center;
-    logic [1:0]      edge_class;
+    logic [1:0]      sao_type_q;
+    logic [3:0]      class_a_q;                 // the class one-hot, one copy for each neighbour
+    logic [3:0]      class_b_q;
+    logic [9:0]      chosen_a;
+    logic [9:0]      chosen_b;
     logic            apply;
     logic [9:0]      result;
+
+    always_ff @(posedge pipe_clk) begin
+      sao_type_q <= selected[PLANE][1:0];
+      class_a_q <= 4'b0001 << selected[PLANE][3:2];
+      class_b_q <= 4'b0001 << selected[PLANE][3:2];
+    end
 
     for (genvar k = 0; k < 4; k++) begin : g_class
       localparam int AX = SX + class_dx(k, 0);
@@ -360,8 +394,16 @@ module sao #(
       assign center = chroma_window[PLANE - 1][SY + 1][SX + 1];
     end
 
-    assign edge_class = component[PLANE][3:2];
-    assign apply = !center_bypass_q && (component[PLANE][1:0] != 2'd2 || pair_usable[edge_class]);
+    always_comb begin
+      chosen_a = '0;
+      chosen_b = '0;
+      for (int k = 0; k < 4; k++) begin
+        chosen_a = chosen_a | ({10{class_a_q[k]}} & neighbor_a[k]);
+        chosen_b = chosen_b | ({10{class_b_q[k]}} & neighbor_b[k]);
+      end
+    end
+
+    assign apply = !center_bypass_q && (sao_type_q != 2'd2 || (pair_usable & class_a_q) != 4'd0);
 
     sao_lane #(
       .STAGES(1)
@@ -369,11 +411,11 @@ module sao #(
       .clk(pipe_clk),
       .advance(1'b1),
       .center(center),
-      .neighbor_a(neighbor_a[edge_class]),
-      .neighbor_b(neighbor_b[edge_class]),
-      .sao_type(component[PLANE][1:0]),
-      .band_position(component[PLANE][6:2]),
-      .offset(component[PLANE][30:7]),
+      .neighbor_a(chosen_a),
+      .neighbor_b(chosen_b),
+      .sao_type(sao_type_q),
+      .band_position(component_q[GROUP][6:2]),
+      .offset(component_q[GROUP][30:7]),
       .apply(apply),
       .result(result)
     );

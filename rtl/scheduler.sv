@@ -52,6 +52,7 @@ module scheduler (
   input  logic        slot_written,
   input  logic [2:0]  slot_written_port,
   input  logic        slot_output_done,
+  input  logic [2:0]  slot_output_port,
   input  logic        slot_output_last_col,
   input  logic        slot_output_last_row,
   input  logic        pipe_empty
@@ -68,7 +69,9 @@ module scheduler (
   logic [8:0] picture_row [8];
   logic [8:0] issued [8];        // headers taken into the collector in this row
   logic [8:0] received [8];      // last beats accepted at the pin in this row
-  logic [8:0] completed [8];     // slots of this row with their last write done
+  logic [8:0] written [8];       // slots of this row with their last write done
+  logic [8:0] accepted [8];      // slots of this row with their last beat accepted on the stream
+  logic [8:0] completed [8];     // slots of this row both written and accepted
   logic [8:0] threshold [8];     // issued + lag + 1
   logic [2:0] oldest_q;          // port holding the oldest row
 
@@ -192,10 +195,13 @@ module scheduler (
   end
 
   // PICTURE BARRIER
+  // The configuration loads at start_now and the port counters clear one edge later, at start_taken,
+  // when the picture begins to run. The clear then comes from a flop, because it fans out to every
+  // counter of the eight ports.
   logic start_now;
   logic done_now;
 
-  assign start_now = !running_q && start_pending && !owner_valid_q && tails_q == 3'd0 && pipe_empty;
+  assign start_now = !running_q && !start_taken && start_pending && !owner_valid_q && tails_q == 3'd0 && pipe_empty;
   assign done_now = running_q && slot_output_done && slot_output_last_row && slot_output_last_col;
 
   always_ff @(posedge clk) begin
@@ -214,8 +220,12 @@ module scheduler (
     end else begin
       start_taken <= start_now;
       picture_done <= done_now;
-      if (start_now) begin
+      if (start_taken) begin
         running_q <= 1'b1;
+      end else if (done_now) begin
+        running_q <= 1'b0;
+      end
+      if (start_now) begin
         lag_q <= pending_lag;
         cfg_width_blocks <= pending_width_blocks;
         cfg_height_blocks <= pending_height_blocks;
@@ -224,8 +234,6 @@ module scheduler (
         cfg_ctu_rows <= pending_ctu_rows;
         cols_minus1_q <= pending_ctu_cols - 9'd1;
         rows_minus1_q <= pending_ctu_rows - 9'd1;
-      end else if (done_now) begin
-        running_q <= 1'b0;
       end
     end
   end
@@ -233,43 +241,60 @@ module scheduler (
   assign busy = running_q;
 
   // ROW COUNTERS PER PORT
-  logic [8:0] start_threshold;
   logic [7:0] row_finished;
 
-  assign start_threshold = 9'(pending_lag) + 9'd1;
-
+  // A slot completes when its last store write is done and its last beat has
+  // been accepted on the stream, whichever comes later. Both events come in
+  // slot order, so completed is the smaller of the two counts.
+  //
   // A port changes rows once every slot of its row has completed and every
   // last beat of the row has been counted, whichever comes later, so that no
   // pulse of the old row lands in the new one.
   for (genvar n = 0; n < 8; n++) begin : g_counters
     logic written_here;
+    logic accepted_here;
+    logic written_seen;
+    logic accepted_seen;
+    logic completing;
     logic row_written;
+    logic row_accepted;
     logic row_received;
 
     assign picture_row[n] = {row_group[n], 3'(n)};
 
     assign written_here = slot_written && slot_written_port == 3'(n);
-    assign row_written = written_here ? completed[n] == cols_minus1_q : completed[n] == cfg_ctu_cols;
+    assign accepted_here = slot_output_done && slot_output_port == 3'(n);
+    assign written_seen = written_here || written[n] != completed[n];
+    assign accepted_seen = accepted_here || accepted[n] != completed[n];
+    assign completing = written_seen && accepted_seen;
+    assign row_written = written_here ? written[n] == cols_minus1_q : written[n] == cfg_ctu_cols;
+    assign row_accepted = accepted_here ? accepted[n] == cols_minus1_q : accepted[n] == cfg_ctu_cols;
     assign row_received = last_beat[n] ? received[n] == cols_minus1_q : received[n] == cfg_ctu_cols;
-    assign row_finished[n] = row_written && row_received;
+    assign row_finished[n] = row_written && row_accepted && row_received;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         row_group[n] <= 6'd0;
         issued[n] <= 9'd0;
         received[n] <= 9'd0;
+        written[n] <= 9'd0;
+        accepted[n] <= 9'd0;
         completed[n] <= 9'd0;
         threshold[n] <= 9'd2;
-      end else if (start_now) begin
+      end else if (start_taken) begin
         row_group[n] <= 6'd0;
         issued[n] <= 9'd0;
         received[n] <= 9'd0;
+        written[n] <= 9'd0;
+        accepted[n] <= 9'd0;
         completed[n] <= 9'd0;
-        threshold[n] <= start_threshold;
+        threshold[n] <= 9'(lag_q) + 9'd1;
       end else if (row_finished[n]) begin
         row_group[n] <= row_group[n] + 6'd1;
         issued[n] <= 9'd0;
         received[n] <= 9'd0;
+        written[n] <= 9'd0;
+        accepted[n] <= 9'd0;
         completed[n] <= 9'd0;
         threshold[n] <= 9'(lag_q) + 9'd1;
       end else begin
@@ -281,6 +306,12 @@ module scheduler (
           received[n] <= received[n] + 9'd1;
         end
         if (written_here) begin
+          written[n] <= written[n] + 9'd1;
+        end
+        if (accepted_here) begin
+          accepted[n] <= accepted[n] + 9'd1;
+        end
+        if (completing) begin
           completed[n] <= completed[n] + 9'd1;
         end
       end
@@ -290,7 +321,7 @@ module scheduler (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       oldest_q <= 3'd0;
-    end else if (start_now) begin
+    end else if (start_taken) begin
       oldest_q <= 3'd0;
     end else if (row_finished[oldest_q]) begin
       oldest_q <= oldest_q + 3'd1;

@@ -229,6 +229,7 @@ module ctrl_smoke_tb;
     .slot_written         (slot_written),
     .slot_written_port    (slot_written_port),
     .slot_output_done     (slot_output_done),
+    .slot_output_port     (slot_output_row[2:0]),
     .slot_output_last_col (slot_output_last_col),
     .slot_output_last_row (slot_output_last_row),
     .pipe_empty           (pipe_empty)
