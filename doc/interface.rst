@@ -64,7 +64,8 @@ A reset of one domain alone does the following.
   not yet taken is dropped. A picture already running in the core domain
   continues with the configuration it started with, and the output stream and
   ``ref_progress<n>`` are not disturbed. Status and picture-done events of the
-  core domain that occur while ``hresetn`` is asserted are lost. ``STATUS``,
+  core domain that occur while ``hresetn`` is asserted, or within three
+  ``hclk`` cycles after it rises, are lost. ``STATUS``,
   ``PIC_COUNT`` and ``FILTERED`` read 0 during the reset and show the core
   domain's values again within eight ``hclk`` cycles after it ends. The core
   domain keeps the enable it last received, so ``CTRL.enable`` reads 0 while
