@@ -163,7 +163,11 @@ module line_store (
       above_word[159:0] = first_keep_q;
       above_word[239:160] = deferred_line;
     end
-    above_word[80 * tag9.x[1:0] +: 80] = block_line;
+    // Pick the slot by compare, not by a part-select at a variable offset. Yosys writes that select
+    // back as a negative-offset part-select, which Verilator evaluates wrongly.
+    for (int slot = 0; slot < 4; slot++)
+      if (tag9.x[1:0] == 2'(slot))
+        above_word[80 * slot +: 80] = block_line;
     if (last_output && tag9.x[1:0] == 2'd1)
       above_word[319:160] = last_keep_q;
   end
