@@ -59,6 +59,8 @@ proc put {inst x y orient} {
 # LUMA LINE STORE
 # West leg, flush to its south and east core edges, two tiers of ten columns with the
 # pins facing east towards the pipeline. Tier 0 holds groups 0 and 1, tier 1 groups 2 and 3.
+# Stacked SRAMs stand a small gap apart, because abutted, the pin nearest the edge of one lies
+# too close to the supply strip of the other for the router to reach it cleanly.
 lassign [size_of [lindex $luma 0]] mw mh
 set pitch [expr {$mw + $ch}]
 set right [expr {$notch_x - $m}]
@@ -66,8 +68,8 @@ foreach inst $luma index [lsearch -all $luma *] {
     set column [expr {$index % 10}]
     set tier [expr {$index / 10}]
     set x [expr {$right - (10 - $column) * $pitch}]
-    put $inst $x [expr {$m + $tier * $mh}] MY
-    lappend channels [list [expr {$x + $mw}] $m [expr {$x + $pitch}] [expr {$m + 2 * $mh}]]
+    put $inst $x [expr {$m + $tier * ($mh + $macro_tier_gap)}] MY
+    lappend channels [list [expr {$x + $mw}] $m [expr {$x + $pitch}] [expr {$m + 2 * $mh + $macro_tier_gap}]]
 }
 set luma_left [expr {$right - 10 * $pitch}]
 if {$luma_left < $m + $west_strip} {
@@ -86,7 +88,7 @@ foreach inst $above index [lsearch -all $above *] {
     lappend channels [list $x $floor [expr {$x + $ch}] [expr {$floor + $ah}]]
 }
 lassign [size_of [lindex $chroma 0]] cw chh
-set chroma_floor [expr {$floor + $ah}]
+set chroma_floor [expr {$floor + $ah + $macro_tier_gap}]
 foreach inst $chroma index [lsearch -all $chroma *] {
     set x [expr {$east - (10 - $index) * ($cw + $ch)}]
     put $inst [expr {$x + $ch}] $chroma_floor R0

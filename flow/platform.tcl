@@ -33,9 +33,34 @@ proc read_views {with_lef} {
     }
 }
 
-proc read_stage {name} {
+# From the clock tree on, a stage loads the slow and the fast corner together, so that hold is
+# repaired at both. The SRAMs have one typical view, which serves both corners.
+proc read_corner_views {corners} {
+    global platform vt_flavours macro_masters
+    set lib_dir $platform/lib/NLDM
+    define_corners {*}$corners
+    foreach corner $corners {
+        set tag [dict get {slow SS fast FF} $corner]
+        foreach vt $vt_flavours {
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+            foreach group {AO OA SIMPLE} {
+                read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+            }
+        }
+        foreach macro $macro_masters {
+            read_liberty -corner $corner $lib_dir/$macro.lib
+        }
+    }
+}
+
+proc read_stage {name {corners {}}} {
     global build_dir
-    read_views 0
+    if {[llength $corners]} {
+        read_corner_views $corners
+    } else {
+        read_views 0
+    }
     read_db $build_dir/$name.odb
     read_sdc constraints/ilf.sdc
     source $::platform/setRC.tcl

@@ -19,6 +19,7 @@ set frozen_outline {}
 # MACROS
 set macro_channel 4.0             ;# routing and hold-buffer room on each macro's pin side
 set macro_halo 0.54               ;# rows cut back around macros
+set macro_tier_gap 0.54           ;# between stacked SRAMs, so that their edge pins can be reached
 set west_strip 30.0               ;# row ports 0-3 and the AHB-Lite slave, west of the luma store
 set north_strip 13.0              ;# row ports 4-7 along the north edge
 set east_strip 10.0               ;# row counters along the upper arm's east edge
@@ -58,3 +59,22 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # PLACEMENT
 set place_density 0.62
 set stitch_density 0.62
+
+# CLOCK TREE
+set clock_wire_layer M5           ;# tree wires are estimated at M5's 19 ohm/um, not the platform's 51
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 40             ;# ps, so that port registers stay within 30 ps of the mean
+set clock_max_slew 50             ;# ps at SS, for 60 ps at TT
+set sram_clock_levels 6           ;# tree levels above the nearest register leaf that feed the SRAM clocks
+set hold_margin_tree 0            ;# ps kept at the clock tree, where the wires are still estimates
+set hold_margin 5                 ;# ps kept from global routing on, at both corners
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set row_input_delay_cell HB4xp67_ASAP7_75t_R
+set delay_cell_setup_room 150    ;# ps of setup slack that a row input needs to take a delay cell
+
+# ROUTING
+set filler_cells {}
+foreach flavour {R L SL} {
+    lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

@@ -6,9 +6,11 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC := constraints/ilf.sdc
 FLOW_COMMON := flow/settings.tcl flow/platform.tcl $(SDC)
 
-STAGES := 1_floorplan 2_macros 3_pins 4_pdn 5_scan_swap 6_scan_stitch 7_global_place 8_detail_place
+ROUTE_STAGES := 9_cts 10_global_route 11_detail_route 12_fill 13_eco
+STAGES := 1_floorplan 2_macros 3_pins 4_pdn 5_scan_swap 6_scan_stitch 7_global_place 8_detail_place $(ROUTE_STAGES)
 
-.PHONY: synth floorplan macros pins pdn scan place flow-check flow-check-cases flow-clean FORCE
+.PHONY: synth floorplan macros pins pdn scan place cts global-route route gds handoff eco \
+        flow-check flow-check-cases flow-clean FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -17,6 +19,11 @@ pins: $(FLOW_BUILD)/3_pins.odb
 pdn: $(FLOW_BUILD)/4_pdn.odb
 scan: $(FLOW_BUILD)/6_scan_stitch.odb
 place: $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/placed.png
+cts: $(FLOW_BUILD)/9_cts.odb
+global-route: $(FLOW_BUILD)/10_global_route.odb
+route: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/routed.png
+gds: $(FLOW_BUILD)/final.gds
+eco: $(FLOW_BUILD)/13_eco.odb
 
 # A stamp holds the checksums of a stage's inputs, and is rewritten only when they change.
 define stamp_inputs
@@ -44,9 +51,17 @@ previous_5_scan_swap := 4_pdn.odb
 previous_6_scan_stitch := 5_scan_swap.odb
 previous_7_global_place := 6_scan_stitch.odb
 previous_8_detail_place := 7_global_place.odb
+previous_9_cts := 8_detail_place.odb
+previous_10_global_route := 9_cts.odb
+previous_11_detail_route := 10_global_route.odb
+previous_12_fill := 11_detail_route.odb
+previous_13_eco := 12_fill.odb
+
+# From the clock tree on, stages also share the report procedures.
+flow_inputs = flow/$(1).tcl $(FLOW_COMMON) $(if $(filter $(ROUTE_STAGES),$(1)),flow/report.tcl)
 
 $(foreach stage,$(filter-out 1_floorplan,$(STAGES)),$(eval \
-$(STAMPS)/$(stage): flow/$(stage).tcl $(FLOW_COMMON) $(FLOW_BUILD)/$(previous_$(stage)) FORCE ; $$(stamp_inputs)))
+$(STAMPS)/$(stage): $(call flow_inputs,$(stage)) $(FLOW_BUILD)/$(previous_$(stage)) FORCE ; $$(stamp_inputs)))
 
 $(FLOW_BUILD)/%.odb: $(STAMPS)/%
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -58,6 +73,34 @@ $(FLOW_BUILD)/placed.def: $(FLOW_BUILD)/8_detail_place.odb
 
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/8_detail_place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/logs/image.log 2>&1
+
+# The fill stage writes the final database and DEF beside its own.
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/12_fill.odb
+	@test -f $@
+
+$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def flow/route_image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit flow/route_image.tcl > $(FLOW_BUILD)/logs/route_image.log 2>&1
+
+# GDS
+# The cells' layouts are merged into the routed DEF. The SRAMs have none and stay black boxes.
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd platform=$(FLOW_HOME)/platforms/asap7 -rd def_file=$< -rd out=$@ \
+	    > $(FLOW_BUILD)/logs/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# The abstract, netlist, constraints and parasitics come from one session, and the timing
+# model of each corner from a session of its own.
+HANDOFF := $(FLOW_BUILD)/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,ilf.lef ilf.v ilf.sdc ilf_slow.spef ilf_fast.spef)
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF)/ilf_slow.lib $(HANDOFF)/ilf_fast.lib $(FLOW_BUILD)/final.gds
+
+$(HANDOFF_VIEWS) &: $(FLOW_BUILD)/final.odb flow/handoff.tcl $(FLOW_COMMON)
+	@mkdir -p $(HANDOFF) $(FLOW_BUILD)/logs
+	$(call place_and_route,flow/handoff.tcl,$(FLOW_BUILD)/logs/handoff.log)
+
+$(HANDOFF)/ilf_%.lib: $(HANDOFF)/ilf_%.spef flow/handoff_timing.tcl $(FLOW_COMMON)
+	HANDOFF_CORNER=$* $(call place_and_route,flow/handoff_timing.tcl,$(FLOW_BUILD)/logs/handoff_$*.log)
 
 # FLOW CHECKS
 flow-check: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/placed.def

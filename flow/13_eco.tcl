@@ -1,0 +1,73 @@
+set ::clock_tree_built 1
+source flow/platform.tcl
+source flow/report.tcl
+read_stage 12_fill {slow fast}
+set_propagated_clock [all_clocks]
+unset_dont_use $hold_cells
+set block [ord::get_db_block]
+
+# PARASITICS
+# Sign-off's own SPEF files serve where a run left them (ECO_SPEF_DIR with slow.spef and
+# fast.spef), otherwise the routed wires are extracted here.
+if {[info exists ::env(ECO_SPEF_DIR)]} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+    }
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+}
+
+# PLACEMENT BEFORE THE EDITS
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# EDITS
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# TOUCHED NETS
+# Nets on a new, moved or resized cell lose their wires and are routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+
+# ROUTE AND FILL
+set violations_file $build_dir/reports/13_eco_drc.rpt
+detailed_route -output_drc $violations_file -droute_end_iter 64 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# RESULTS
+write_stage 13_eco
+write_def $build_dir/eco.def
+
+# REPORTS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set extra [list "touched nets" [dict size $touched] "router violations" $violations]
+foreach clock {core_clk hclk} {
+    lappend extra "$clock port skew" [format "%.1f ps" [port_register_skew $clock]]
+}
+write_stage_report 13_eco $extra
