@@ -1,0 +1,55 @@
+Runs
+====
+
+Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a
+column says otherwise. Hold is at the fast corner. Each row names the commit
+of the RTL and scripts it was made from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS core_clk (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - r01 first synthesis
+     - 9ec735f
+     - synthesis
+     - -117 (ideal clocks)
+     - -8,141
+     - 
+     - 
+     - 
+     - 85,303 cells, 30,889 um2 with SRAMs
+   * - r02 first placement
+     - 9ec735f
+     - detailed placement
+     - +2.4
+     - 0
+     - not repaired
+     - 
+     - 
+     - box 283.0 x 235.4 um, utilization 0.677
+   * - r03 first route
+     - be0faa9 scripts, RTL of 48437fb
+     - fill, final DEF and GDS
+     - +33.5 (flow), +38.7 (sign-off)
+     - 0
+     - -3.1 (flow), +0.5 (sign-off)
+     - 0 gcells
+     - 0
+     - 114,750 cells, 20,298 um2 of cells, utilization 0.696
+   * - r04 placement check
+     - be0faa9
+     - detailed placement
+     - +48.0
+     - 0
+     - not repaired
+     - 
+     - 
+     - 88,152 cells after synthesis, utilization 0.670, SLVT 6.4%
