@@ -2,7 +2,7 @@
 # because a run empties the folder it writes to.
 
 SIGNOFF_JOBS ?= 8
-CHECK_FUNCTION ?= lock,design,bench
+CHECK_FUNCTION ?= lock,design,bench,mutants
 
 .PHONY: check check-function check-flow check-early check-own signoff
 
