@@ -7,11 +7,11 @@ unset_dont_use $hold_cells
 set block [ord::get_db_block]
 
 # PARASITICS
-# Sign-off's own SPEF files serve where a run left them (ECO_SPEF_DIR with slow.spef and
-# fast.spef), otherwise the routed wires are extracted here.
+# Sign-off's own SPEF files serve where a run left them (ECO_SPEF_DIR, its parasitics
+# folder), otherwise the routed wires are extracted here.
 if {[info exists ::env(ECO_SPEF_DIR)]} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+    foreach {corner name} {slow SS fast FF} {
+        read_spef -corner $corner $::env(ECO_SPEF_DIR)/$name.spef
     }
 } else {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
