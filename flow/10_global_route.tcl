@@ -10,7 +10,7 @@ unset_dont_use $hold_cells
 # The router writes its congestion report only where gcells overflow.
 set congestion $build_dir/reports/10_congestion.rpt
 file delete $congestion
-global_route -congestion_report_file $congestion -allow_congestion
+global_route -congestion_report_file $congestion -allow_congestion -verbose
 
 # REPAIR ON THE ROUTES
 estimate_parasitics -global_routing

@@ -20,8 +20,10 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch_m9 -
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Cuts from M5 up and between M8 and M9 stand 114 nm apart, since the default pitch breaks
-# the spacing rules of V6 and V8.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# the spacing rules of V6 and V8. A stack from M5 to M8 takes at most five rows of cuts,
+# because its M6 landing across a whole M8 strap stood 1.19 um tall, over the 0.64 um that
+# M6 allows across its direction (M6.W.2).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
@@ -30,7 +32,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name sram -macro -voltage_domains CORE -cells {fakeram.* fakeregfile.*}
 add_pdn_stripe -grid sram -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2}]
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114 -max_rows 5
 
 pdngen
 foreach net {VDD VSS} {

@@ -10,9 +10,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # SRAM CLOCK PINS
-# The tree builder gives macros a branch of their own, clocked well before the registers that
-# talk to them, and hold repair then pays for the gap. The SRAM clock pins are taken off the
-# clock here and joined to the register tree once it is built.
+# The SRAM clock pins are taken off the clock before the tree is built and joined to it
+# afterwards, so that their arrival is set below and not by the tree builder's balancing.
 set sram_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -119,6 +118,10 @@ dict for {feed pins} $feed_pins {
         -buffer_name sram_clock_trunk -net_name sram_clock_trunk
     incr sram_buffers
 }
+
+# A trunk can span the die when SRAMs far apart share a feed net, and the tree builder
+# buffers no net that is added after it.
+repair_clock_nets
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean clock arrival at the registers.

@@ -46,7 +46,7 @@ set rail_width 0.018
 set rail_strap_width 0.12         ;# M5
 set rail_strap_pitch 10.8
 set strap_width 1.2
-set strap_pitch_m8 10.8           ;# every SRAM is crossed by at least two straps of each supply
+set strap_pitch_m8 5.4            ;# twice the stacks down to M5, since each holds five rows of cuts (M6.W.2)
 set strap_pitch_m9 21.6
 set macro_strap_width 0.12
 set macro_strap_pitch 2.0
@@ -64,14 +64,14 @@ set stitch_density 0.62
 set clock_wire_layer M5           ;# tree wires are estimated at M5's 19 ohm/um, not the platform's 51
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_max_skew 40             ;# ps, so that port registers stay within 30 ps of the mean
+set clock_max_skew 40             ;# ps; sign-off holds port registers to 47.6 ps of the mean
 set clock_max_slew 50             ;# ps at SS, for 60 ps at TT
 set sram_clock_levels 6           ;# tree levels above the nearest register leaf that feed the SRAM clocks
 set hold_margin_tree 0            ;# ps kept at the clock tree, where the wires are still estimates
 set hold_margin 5                 ;# ps kept from global routing on, at both corners
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set row_input_delay_cell HB4xp67_ASAP7_75t_R
-set delay_cell_setup_room 150    ;# ps of setup slack that a row input needs to take a delay cell
+set delay_cell_setup_room 150     ;# ps of setup slack that a row input needs to take a delay cell
 
 # ROUTING
 set filler_cells {}
