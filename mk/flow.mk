@@ -10,7 +10,7 @@ ROUTE_STAGES := 9_cts 10_global_route 11_detail_route 12_fill 13_eco
 STAGES := 1_floorplan 2_macros 3_pins 4_pdn 5_scan_swap 6_scan_stitch 7_global_place 8_detail_place $(ROUTE_STAGES)
 
 .PHONY: synth floorplan macros pins pdn scan place cts global-route route gds handoff eco \
-        flow-check flow-check-cases flow-clean FORCE
+        flow-check flow-check-routed flow-check-cases flow-clean FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -107,6 +107,12 @@ flow-check: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/placed.def
 	tclsh scripts/check_slvt.tcl $(FLOW_BUILD)/synth.v
 	tclsh scripts/check_slvt.tcl $(FLOW_BUILD)/placed.def
 	tclsh scripts/check_floorplan.tcl flow/settings.tcl $(FLOW_BUILD)/placed.def \
+	    $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/reports/1_floorplan.txt
+
+# The same checks on the routed layout, where the tree, repair and ECO cells have joined.
+flow-check-routed: $(FLOW_BUILD)/final.def
+	tclsh scripts/check_slvt.tcl $(FLOW_BUILD)/final.def
+	tclsh scripts/check_floorplan.tcl flow/settings.tcl $(FLOW_BUILD)/final.def \
 	    $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/reports/1_floorplan.txt
 
 # Each check must fail on its bad case, and on the items that the case breaks.
