@@ -56,6 +56,10 @@ set_design_rules -same_polarity
 read_rtl -top ilf {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# The reset synchronizers' test bypass gates stay as instantiated, so that the raw
+# resets reach no other logic.
+set_dont_touch [get_cells *.u_test_bypass]
+
 synthesize -effort medium -stages $out_dir/synth_stages
 
 report_results > $out_dir/synth_results.txt

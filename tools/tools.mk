@@ -2,6 +2,8 @@ SYNTH_THREADS ?= 4
 PNR_THREADS ?= 8
 
 SYNTH = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
+PNR_SETTINGS ?= tools/pnr_settings.tcl
+export PNR_SETTINGS
 PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 SIM = poppy sim
 EQUIV = eqcheck --config
