@@ -4,6 +4,11 @@ read_views 1
 read_verilog $build_dir/synth.v
 link_design ilf
 read_sdc constraints/ilf.sdc
+router_settings
+
+# The reset synchronizers' test bypass gates stay as synthesized, so that repair folds
+# the raw resets into no other logic.
+set_dont_touch [get_cells *.u_test_bypass]
 
 # AREAS
 set block [ord::get_db_block]

@@ -66,6 +66,14 @@ proc read_stage {name {corners {}}} {
     source $::platform/setRC.tcl
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
+    router_settings
+}
+
+# Settings of the router's own, where the make include names a file of them.
+proc router_settings {} {
+    if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+        source $::env(PNR_SETTINGS)
+    }
 }
 
 proc write_stage {name} {

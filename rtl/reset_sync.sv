@@ -17,7 +17,18 @@ module reset_sync (
   end
 
   // Scan test takes the reset straight from the pin, so the tester controls it
-  // while the synchronizer flops shift.
-  assign rst_n = test_mode ? async_rst_n : release_q[1];
+  // while the synchronizer flops shift. The pin's branch passes a library AND
+  // gate that synthesis and repair keep, because folded into other logic the
+  // raw reset could reach data pins in ways that case analysis on test_mode no
+  // longer cuts off in functional mode.
+  logic bypass_n;
+
+  AND2x2_ASAP7_75t_R u_test_bypass (
+    .A(async_rst_n),
+    .B(test_mode),
+    .Y(bypass_n)
+  );
+
+  assign rst_n = bypass_n || (release_q[1] && !test_mode);
 
 endmodule

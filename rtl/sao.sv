@@ -226,7 +226,7 @@ module sao #(
   logic [201:0]     fields;
   logic [2:0][30:0] selected;                   // per plane, for the next window
   logic [7:0]       avail_q;
-  logic [30:2]      component_q [GROUPS];      // band position and offsets
+  logic [28:0]      component_q [GROUPS];      // band position and offsets, bits 30:2 of the plane's fields
 
   assign current_fields = tag9.header ? slot_header[237:36] : current_fields_q;
   assign previous_fields = tag9.header ? previous_sao : previous_fields_q;
@@ -414,8 +414,8 @@ module sao #(
       .neighbor_a(chosen_a),
       .neighbor_b(chosen_b),
       .sao_type(sao_type_q),
-      .band_position(component_q[GROUP][6:2]),
-      .offset(component_q[GROUP][30:7]),
+      .band_position(component_q[GROUP][4:0]),
+      .offset(component_q[GROUP][28:5]),
       .apply(apply),
       .result(result)
     );
