@@ -111,10 +111,10 @@ set_input_delay {*}$ahb_ports -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ahb_ports -max $ahb_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$ahb_ports -min 0 [get_ports {scan_out[15]}]
 
+# The layout flow times scan_en for hold alone. Its setup at the functional period
+# made repair spend effort on the enable tree, which sign-off times in shift mode at 10 ns.
 if {$mode eq "flow"} {
-    set_input_delay {*}$core_ports -max 200 [get_ports scan_en]
     set_input_delay {*}$core_ports -min 0 [get_ports scan_en]
-    set_input_delay {*}$ahb_ports -max 200 -add_delay [get_ports scan_en]
     set_input_delay {*}$ahb_ports -min 0 -add_delay [get_ports scan_en]
 }
 

@@ -17,9 +17,9 @@ set violations [drt::detailed_route_num_drvs]
 
 # RESULTS
 # The database and its DEF are written before extraction, which drops the router's patches.
+# The DEF is where the ECO stage starts, and what sign-off compares the ECO with.
 write_stage 12_fill
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
+write_def $build_dir/routed.def
 
 # REPORTS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing

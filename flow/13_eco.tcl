@@ -25,10 +25,13 @@ foreach inst [$block getInsts] {
 }
 
 # EDITS
+# Hold is repaired to a wider margin than before routing, because sign-off's extraction
+# found single row inputs a few ps short at the fast corner. Setup repair keeps the logic
+# and pin order, so that the netlist differs from the routed one in sizes and buffers only.
 global_route -start_incremental
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $eco_slew_margin
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 
 # TOUCHED NETS
@@ -62,7 +65,8 @@ check_placement -verbose
 
 # RESULTS
 write_stage 13_eco
-write_def $build_dir/eco.def
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
 
 # REPORTS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing

@@ -78,3 +78,7 @@ set filler_cells {}
 foreach flavour {R L SL} {
     lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
+
+# ECO
+set eco_hold_margin 10            ;# ps at both corners, against sign-off's extraction
+set eco_slew_margin 10            ;# percent of the Liberty limit, for the held test_mode net

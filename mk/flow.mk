@@ -4,7 +4,7 @@ export FLOW_BUILD
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv 2>/dev/null)
 SDC := constraints/ilf.sdc
-FLOW_COMMON := flow/settings.tcl flow/platform.tcl $(SDC)
+FLOW_COMMON := flow/settings.tcl flow/platform.tcl $(SDC) $(PNR_SETTINGS)
 
 ROUTE_STAGES := 9_cts 10_global_route 11_detail_route 12_fill 13_eco
 STAGES := 1_floorplan 2_macros 3_pins 4_pdn 5_scan_swap 6_scan_stitch 7_global_place 8_detail_place $(ROUTE_STAGES)
@@ -74,8 +74,12 @@ $(FLOW_BUILD)/placed.def: $(FLOW_BUILD)/8_detail_place.odb
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/8_detail_place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/logs/image.log 2>&1
 
-# The fill stage writes the final database and DEF beside its own.
-$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/12_fill.odb
+# The fill stage writes the routed DEF, where the ECO starts, and the ECO stage writes
+# the final database and DEF beside its own.
+$(FLOW_BUILD)/routed.def: $(FLOW_BUILD)/12_fill.odb
+	@test -f $@
+
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/13_eco.odb
 	@test -f $@
 
 $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def flow/route_image.tcl
