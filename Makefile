@@ -8,7 +8,7 @@ TOP      := ilf
 BUILD    := build/$(TOP)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-include tools/tools.mk tools/sim.mk
+include tools/tools.mk tools/sim.mk tools/equiv.mk
 include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help check signoff clean

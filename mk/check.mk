@@ -3,18 +3,28 @@
 
 SIGNOFF_JOBS ?= 8
 CHECK_FUNCTION ?= lock,design,bench,mutants
+CHECK_ROUTED ?= placement,macros,grid,routing,structure,crossings,constrained,sdc,slack,electrical
 
-.PHONY: check check-function check-flow check-early check-own signoff
+.PHONY: check check-function check-layout check-early check-routed check-equiv check-own signoff
 
-check: check-function check-flow check-early check-own
+check: check-function check-layout check-early check-routed check-equiv check-own
 
 check-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CHECK_FUNCTION) --out build/signoff/function
 
-check-flow: place
+# The flow at full size through detailed routing, the ECO, the GDS and the hand-off views
+check-layout: gds handoff
 
 check-early: $(BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/placed.def --out build/signoff/early
+
+# Unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies,
+# unrouted nets, router DRC and slack on the routed layout. Misses listed in signoff/pending
+# leave the run open, others fail it.
+check-routed: $(BUILD)/final.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CHECK_ROUTED) --out build/signoff/routed
+
+check-equiv: equiv-synth equiv-final equiv-bad-case
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)

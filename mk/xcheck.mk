@@ -25,7 +25,7 @@ CELL_MODEL_NAMES := asap7sc7p5t_AO_RVT_TT_201020 asap7sc7p5t_INVBUF_RVT_TT_20102
 	asap7sc7p5t_OA_RVT_TT_201020 asap7sc7p5t_SEQ_RVT_TT_220101 asap7sc7p5t_SIMPLE_RVT_TT_201020 empty
 CELL_COPIES := $(foreach vt,L SL,$(CELL_MODEL_NAMES:%=$(XCHECK_BUILD)/cells/%_$(vt).v))
 
-RTL_MODELS := $(MACRO_MODELS) $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RTL_MODELS := $(MACRO_MODELS) models/AND2x2_ASAP7_75t_R.sv $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 NETLIST_MODELS := $(MACRO_MODELS) $(CELL_MODEL_NAMES:%=$(CELL_MODEL_DIR)/%.v) $(CELL_COPIES)
 
 $(XCHECK_BUILD)/cells/%_L.v: $(CELL_MODEL_DIR)/%.v
@@ -46,7 +46,7 @@ $(LAYOUT_NETLIST): $(LAYOUT_DEF) tb/layout_netlist.tcl flow/platform.tcl flow/se
 
 .PHONY: xcheck xcheck-rtl xcheck-synth latency latency-rtl latency-netlist scan-sim check-own
 
-check-own: flow-check flow-check-cases xcheck latency scan-sim
+check-own: flow-check flow-check-routed flow-check-cases xcheck latency scan-sim
 
 # RESET FROM UNKNOWN
 xcheck: xcheck-rtl xcheck-synth
