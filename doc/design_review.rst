@@ -56,7 +56,7 @@ earlier mark.
      - Each port keeps the picture row it holds and counts that restart at
        every row. Row r-1 is looked up on port (r-1) mod 8, and a port that
        holds a later row has finished it.
-     - ``+test=stream +case=tests/cases/s16_lag3 +slow=1 +slow_max=300
+     - ``+test=stream +case=tests/cases/s16_lag3 +slow=21 +slow_max=600
        +gaps=10 +stalls=10 +seed=3`` at lag 3, ``+test=stream
        +case=tests/cases/s16_lag3 +lag=1 +slow=2 +slow_max=400 +gaps=10
        +stalls=10 +seed=2`` and ``+test=stream

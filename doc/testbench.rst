@@ -117,10 +117,13 @@ Runs
        has completed row 8, and core 0 must hold their counts back.
      - R2, R4, S1
    * - 3
-     - ``+test=stream +case=tests/cases/s16_lag3 +slow=1 +slow_max=300
+     - ``+test=stream +case=tests/cases/s16_lag3 +slow=21 +slow_max=600
        +gaps=10 +stalls=10 +seed=3``
-     - 17 rows at lag 3 with port 0 (rows 0, 8, 16) slow, so row 9 waits
-       for row 8.
+     - 17 rows at lag 3 with ports 0 (rows 0, 8, 16) and 5 (rows 5 and 13)
+       slow, so row 9 waits for row 8. Row 9 also starts while row 5 is
+       still open, so each port's row must finish on its own slots alone.
+       A scheduler that counts port 1's store writes for port 5 never closes
+       row 5 and stops.
      - R2
    * - 4
      - ``+test=stream +case=tests/cases/s64_17rows_lag1 +slow=1
@@ -325,3 +328,32 @@ Not checked
 * The two fixed latencies, which the latency bench measures.
 * When row cores must be cleared around ``SOFT_RESET``. The specification
   leaves this to software, and the bench clears them at the write.
+
+Some logic inside the block changes nothing at the ports, so its mutants
+survive the mutant check. No run can catch them, because the bench may not
+look inside the block, and the mutant check runs it on a flattened netlist
+that keeps no internal names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Why no port shows it
+   * - Stages 0 to 4 in the busy flag of the vertical deblocking sequencer
+     - A slot issues at least 17 steps with no gap, so a later stage is
+       busy whenever one of these is.
+   * - The scheduler's compare of the received count in the cycle of a last
+       beat
+     - It matters only when a row's last beat arrives in the cycle that
+       completes the row's last slot. A slot is written many cycles after
+       its last beat.
+   * - The clear of the scheduler's accepted count at a picture start
+     - Every port finishes its last row, which clears the count, before the
+       next picture can start.
+   * - The priority of the core reset over a slot-written pulse in the
+       scheduler's written count
+     - The reset lasts at least 16 cycles and clears the count at the next
+       edge, and the picture start clears it again.
+   * - The load enable of the data register in the status crossing
+     - The word holds from before the request reaches ``hclk`` until the
+       acknowledge returns, so every valid sees the same word.
