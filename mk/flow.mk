@@ -134,3 +134,9 @@ flow-check-cases:
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# BUS PLAN
+# The tables of doc/bus_plan.rst are generated from the final database.
+.PHONY: bus-plan
+bus-plan: $(FLOW_BUILD)/final.odb flow/bus_plan.tcl
+	BUS_PLAN_OUT=doc/bus_plan_tables.rst $(call place_and_route,flow/bus_plan.tcl,$(FLOW_BUILD)/logs/bus_plan.log)
