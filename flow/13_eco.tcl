@@ -29,7 +29,12 @@ foreach inst [$block getInsts] {
 # found single row inputs a few ps short at the fast corner. Setup repair keeps the logic
 # and pin order, so that the netlist differs from the routed one in sizes and buffers only.
 global_route -start_incremental
+# test_mode is held by case analysis, so repair leaves its net alone, yet sign-off reads
+# its slew in both modes: 30 clock-gate test pins were up to 0.45 ns against 0.32. The case
+# is lifted for the electrical repair only.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $eco_slew_margin
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement

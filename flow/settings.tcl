@@ -81,4 +81,4 @@ foreach flavour {R L SL} {
 
 # ECO
 set eco_hold_margin 10            ;# ps at both corners, against sign-off's extraction
-set eco_slew_margin 10            ;# percent of the Liberty limit, for the held test_mode net
+set eco_slew_margin 10            ;# percent of the Liberty limit

@@ -3,7 +3,7 @@
 
 SIGNOFF_JOBS ?= 8
 CHECK_FUNCTION ?= lock,design,bench,mutants
-CHECK_ROUTED ?= placement,macros,grid,routing,structure,crossings,constrained,sdc,slack,electrical
+CHECK_ROUTED ?= placement,macros,grid,routing,frozen,structure,crossings,slack,electrical
 
 .PHONY: check check-function check-layout check-early check-routed check-equiv check-own signoff
 
@@ -18,9 +18,10 @@ check-layout: gds handoff
 check-early: $(BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/placed.def --out build/signoff/early
 
-# Unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies,
-# unrouted nets, router DRC and slack on the routed layout. Misses listed in signoff/pending
-# leave the run open, others fail it.
+# Illegal macros, unconnected supplies, unrouted nets, router DRC, crossings and slack on the
+# routed layout. Unconstrained endpoints and constraints that match nothing are found by the
+# early run on the placed DEF, with the same constraints: on the routed netlist that audit
+# takes about two hours. Misses listed in signoff/pending leave a run open, others fail it.
 check-routed: $(BUILD)/final.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CHECK_ROUTED) --out build/signoff/routed
 
