@@ -53,3 +53,23 @@ of the RTL and scripts it was made from.
      - 
      - 
      - 88,152 cells after synthesis, utilization 0.670, SLVT 6.4%
+   * - r05 whole sign-off
+     - 3c36864
+     - ECO, final DEF and GDS
+     - +49.0 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0 gcells
+     - 0
+     - 125,915 cells, 20,955 um2 of cells, utilization 0.709
+   * - r06 test_mode slew
+     - d46bb86
+     - ECO, final DEF and GDS
+     - +49.0 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0 gcells
+     - 0
+     - 125,921 cells, SLVT 5.6%
+
+r05 and r06 are described in r05_signoff.rst.
