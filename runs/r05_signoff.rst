@@ -167,6 +167,10 @@ ready stalls around the last beat) and the scan shift through all 16 chains
 pass, as do the SLVT share (5.6%) and the floorplan and scan check on the
 routed DEF.
 
+After these runs ``signoff run --only placement,slack --record`` wrote r06's
+area and slack figures to runs/signoff.csv. Power and the other figures are
+not recorded yet, so the record check compares only those six.
+
 Not run or not judged
 ---------------------
 
