@@ -12,9 +12,9 @@ set box_aspect 1.2                ;# bounding box width over height
 set notch_width_share 0.4         ;# southeast notch for the frame-store writer
 set notch_height_share 0.5
 set core_margin 1.08              ;# four rows between die and core
-# Empty until RTL freeze, then {width height} of the bounding box, so that later
-# netlists keep the outline.
-set frozen_outline {}
+# Bounding box {width height} fixed at RTL freeze, so that later netlists keep the
+# outline. Empty, the outline grows from the synthesized cell area.
+set frozen_outline {284.58 237.06}
 
 # MACROS
 set macro_channel 4.0             ;# routing and hold-buffer room on each macro's pin side

@@ -130,6 +130,7 @@ flow-check-cases:
 	@for item in outline start_utilization keepouts macros pins layers scan_chains; do \
 	    grep -q "^FAIL $$item:" $(FLOW_BUILD)/floorplan_bad.txt || { echo "check_floorplan missed $$item"; exit 1; }; \
 	done
+	@grep -q "not the frozen" $(FLOW_BUILD)/floorplan_bad.txt || { echo "check_floorplan missed the frozen outline"; exit 1; }
 	@echo "both flow checks failed on their bad cases, as they must"
 
 flow-clean:

@@ -150,6 +150,13 @@ if {[llength $die] != 12 || [llength $xs] != 3 || [llength $ys] != 3} {
         lappend problems [format "notch %.3f of the height, not %.2f" [expr {$notch_y / $height}] $notch_height_share]
     }
 }
+if {[llength $frozen_outline] == 2} {
+    lassign $frozen_outline frozen_width frozen_height
+    if {abs($width - $frozen_width) > 0.01 || abs($height - $frozen_height) > 0.01} {
+        lappend problems [format "box %.2f x %.2f um, not the frozen %.2f x %.2f um" \
+            $width $height $frozen_width $frozen_height]
+    }
+}
 verdict outline $problems
 
 # STARTING UTILIZATION
