@@ -131,6 +131,45 @@ A chain fails when its measured length differs from the description, when a
 bit is wrong, or when its inversion does not match its length. At least 64
 bits are compared on every chain.
 
+Floorplan, scan and SLVT share
+------------------------------
+
+Two scripts read the layout as text and need no layout tool.
+``scripts/check_floorplan.tcl`` holds a DEF, the scan chain description and the
+floorplan report to the settings of ``flow/settings.tcl``.
+``scripts/check_slvt.tcl`` counts cells by threshold flavour in a netlist or a
+DEF, taps, fill and decaps left out, and fails above 28% SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fails when
+   * - outline
+     - the die is not an L with the notch at the southeast corner, the box
+       or the notch is more than 1% off its share, or the box differs from
+       the outline frozen in the settings
+   * - start_utilization
+     - the settings aim at other than 60%, or the floorplan report's
+       starting utilization is more than two points away
+   * - keepouts
+     - a row or cell lies in the notch, or a cell in an SRAM's halo
+   * - macros
+     - a group has the wrong count, orientation or part of the L
+   * - pins
+     - a port is on the wrong edge, a row port is split or out of row order
+   * - layers
+     - a signal pin lies above M7, or the supplies are not on M8 and M9
+   * - scan_chains
+     - a chain is missing, or a flop does not shift from the one before it
+
+``make flow-check`` runs both on the synthesized netlist and the placed DEF,
+and ``make flow-check-routed`` on the final DEF, where the tree, repair and
+ECO cells have joined. ``make flow-check-cases`` runs them on the bad inputs
+in ``tests/cases/`` (a netlist with 40% SLVT, and a square die with misplaced
+macros, pins, supplies and chains) and fails unless every item above fails
+there. All three are part of ``make check-own``.
+
 Netlists and cell models
 ------------------------
 

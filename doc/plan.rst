@@ -9,6 +9,9 @@ eight counters how far each row core's CTUs have been written out. It is one
 flat level in ASAP7 at 1.05 GHz, of about 80,000 cells and 43 SRAM macros, on
 an L-shaped outline.
 
+The RTL is frozen at commit 8f2a013, and the outline with it (Outline at RTL
+freeze, below). Later changes go in as ECOs on the routed database.
+
 Everything seen at the ports and registers is fixed in the interface notes
 (doc/interface.rst), and the unit boundaries and names in doc/units.rst. This
 plan gives the reasons behind those contracts and the internal design.
@@ -536,6 +539,43 @@ it, and the outline is fixed at RTL freeze from the measured area, snapped to
 the row height and site width. We expect scan flops and timing repair to add
 10 to 25% to the cell area after that, which brings the utilization to 62 to
 66%.
+
+Outline at RTL freeze
+^^^^^^^^^^^^^^^^^^^^^
+
+The RTL is frozen at commit 8f2a013. Its synthesized netlist has 88,390 cells
+(LANES = 16) with 15,155.9 um2 of cell area by their LEF sizes. With the
+16,502.6 um2 of macros, 60% utilization asks for a core L of 52,764 um2. The
+die keeps four rows (1.08 um) between its edge and the core, the height is
+snapped to two rows and the width to ten sites, and the box is grown in steps
+of two rows until the core L holds the cells at 60%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen value
+   * - bounding box, W x H
+     - 284.58 x 237.06 um (67,462.5 um2), W/H = 1.200
+   * - notch, southeast
+     - 113.40 x 118.80 um (0.398 W x 0.501 H), inner corner at
+       (171.18, 118.80)
+   * - die, the L
+     - 53,990.6 um2
+   * - core, the L inside the margin
+     - 52,868.5 um2
+   * - starting utilization
+     - 0.599
+   * - upper arm, west leg
+     - 284.58 x 118.26 um, 171.18 x 118.80 um
+
+Each side of the box is about 8.5% longer than the estimate's, because the
+netlist has 38% more cell area than the 11,000 um2 assumed. The settings hold
+it as ``frozen_outline``, so that later netlists keep it, and the floorplan
+check fails on any other box. After scan, the tree, repair and the ECO the routed
+layout has 125,921 cells at 0.709 utilization (run r06). The pin table below
+was worked on the estimate's shorter edges, so the frozen edges have more
+tracks than it lists.
 
 Pins
 ^^^^

@@ -2,7 +2,7 @@
 # because a run empties the folder it writes to.
 
 SIGNOFF_JOBS ?= 8
-CHECK_FUNCTION ?= lock,design,bench,mutants
+CHECK_FUNCTION ?= lock,design,bench,coverage,mutants
 CHECK_ROUTED ?= placement,macros,grid,routing,frozen,structure,crossings,slack,electrical
 
 .PHONY: check check-function check-layout check-early check-routed check-equiv check-own signoff
@@ -27,5 +27,7 @@ check-routed: $(BUILD)/final.def
 
 check-equiv: equiv-synth equiv-final equiv-bad-case
 
-signoff:
+# The whole run, on a layout built from this checkout, and then the project's own checks
+signoff: gds handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)
+	$(MAKE) check-own
