@@ -25,21 +25,21 @@ repeat of it.
    * - Last beat to ``received``, at most 4 cycles, and line-store read to
        ``above_q``, at most 6 cycles
      - ``make latency``
-     - RTL and the latest layout netlist
+     - RTL and the final layout netlist
      - ``tb/latency_tb.sv`` on ``tests/cases/s64_small``, 1 s on the RTL and
        4 s on the netlist
      - three more registers on the collector's ``last_beat`` (5 cycles), and
        two more on the way into ``above_q`` (7 cycles)
    * - Every chain shifts a stream of its length and inversion
      - ``make scan-sim``
-     - the latest layout netlist and ``build/ilf/scan_chains.txt``
+     - the final layout netlist and ``build/ilf/scan_chains.txt``
      - ``tb/scan_shift_tb.sv``, about 4 s
      - the scan input of flop 1000 of chain 3 tied low: the chain measures
        1094 flops against 2095 described
 
-``make check-own`` runs all three. The latest layout netlist is written by
-OpenROAD from ``build/ilf/final.def`` when the block has been routed, else
-from ``build/ilf/placed.def`` (``tb/layout_netlist.tcl``). ``LAYOUT_DEF``,
+``make check-own`` runs all three. The layout netlist is written by OpenROAD
+from ``build/ilf/final.def``, the layout after the ECO, which make builds first
+where it is missing (``tb/layout_netlist.tcl``). ``LAYOUT_DEF``,
 ``SYNTH_NETLIST`` and ``LATENCY_NETLIST`` point the targets at other files.
 
 Reset from unknown

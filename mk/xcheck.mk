@@ -10,8 +10,9 @@ SYNTH_NETLIST ?= $(FLOW_BUILD)/synth.v
 LATENCY_CASE ?= tests/cases/s64_small
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
 
-# The latest layout of the flow: final once it is routed, else placed
-LAYOUT_DEF ?= $(firstword $(wildcard $(FLOW_BUILD)/final.def) $(FLOW_BUILD)/placed.def)
+# The final layout, after the ECO. make builds it first where it is missing, so that a clean
+# checkout never falls back to an earlier stage.
+LAYOUT_DEF ?= $(FLOW_BUILD)/final.def
 LAYOUT_NETLIST := $(XCHECK_BUILD)/layout.v
 LATENCY_NETLIST ?= $(LAYOUT_NETLIST)
 
