@@ -174,8 +174,7 @@ not recorded yet, so the record check compares only those six.
 Not run or not judged
 ---------------------
 
-- The whole run on r06. The checks that it would repeat from r05 see the
-  same netlist but for six buffers on ``test_mode``.
+- The whole run on r06, made later (r06_signoff.rst).
 - DRC ran on 140 of the die's 696 windows, as the sign-off command draws
   them. Markers of 16 rules that stock blocks also break are not judged.
 - The SRAMs have typical timing views only, and their power is the stated

@@ -71,5 +71,15 @@ of the RTL and scripts it was made from.
      - 0 gcells
      - 0
      - 125,921 cells, SLVT 5.6%
+   * - r06 whole sign-off
+     - bf5271e (RTL 8f2a013)
+     - whole sign-off run, SIGNOFF PASS
+     - +53.6 (sign-off)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0 gcells
+     - 0
+     - 125,921 cells, 20,463 um2 of cells, box 284.58 x 237.06 um
 
-r05 and r06 are described in r05_signoff.rst.
+r05 and r06 are described in r05_signoff.rst, and the whole run on r06 in
+r06_signoff.rst.
