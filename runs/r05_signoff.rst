@@ -168,8 +168,8 @@ pass, as do the SLVT share (5.6%) and the floorplan and scan check on the
 routed DEF.
 
 After these runs ``signoff run --only placement,slack --record`` wrote r06's
-area and slack figures to runs/signoff.csv. Power and the other figures are
-not recorded yet, so the record check compares only those six.
+area and slack figures to runs/signoff.csv. The whole run on r06 later
+rewrote the file with all 19 of its figures.
 
 Not run or not judged
 ---------------------
