@@ -163,7 +163,8 @@ read from r06 before, and the run's report gives those hashes too. The GDS
 was not rewritten during the run. The run therefore judged r06 throughout,
 and it also shows that the frozen outline rebuilds r06 exactly. A later GDS
 merge of the same DEF differed from r06's only in the time stamps of its
-records.
+records. A clean clone of 84d8f57, built by ``make check`` from an empty
+build folder, gave the final DEF the same SHA-256 again (282efb33).
 
 Not run or not judged
 ---------------------
