@@ -8,7 +8,8 @@ Stations are plain registers that cut a bus into segments, and every segment
 must close in one ``core_clk`` cycle (952 ps). The handshake crossings between
 ``core_clk`` and ``hclk`` are the exception and carry no station. This note
 gives each bus with its stations and the reasons for them, then the measured
-segments. The figures come from the routed layout of run r05.
+segments. The figures come from the routed layout of run r06, the signed-off
+layout.
 
 Buses and stations
 ------------------
@@ -137,9 +138,9 @@ layout stages. It reads the stage named by ``BUS_PLAN_STAGE`` (``final`` if
 unset) from ``FLOW_BUILD``, extracts parasitics from the routed wires, and
 writes ``BUS_PLAN_OUT`` (``reports/bus_plan.rst`` of the build folder if
 unset). ``make bus-plan`` writes them into this folder in about half a minute.
-The tables below come from the final stage (after the ECO) of run r05.
+The tables below come from the final stage (after the ECO) of run r06.
 
-Results for run r05
+Results for run r06
 -------------------
 
 Every segment meets setup at the slow corner, and none holds the block's
@@ -173,7 +174,7 @@ worst path. The thinnest are those below.
 The placer was given the SRAM positions, the pins and soft blockages in the
 pin channels, but no fence for the logic, so some groups did not end up where
 the plan put them. The median positions of their cells in the routed DEF of
-run r05 (the die box is 284.6 x 237.1 um, the notch starts at x = 171.2 um
+run r05, whose placement r06 keeps but for six buffers (the die box is 284.6 x 237.1 um, the notch starts at x = 171.2 um
 below y = 118.8 um) are:
 
 .. list-table::
