@@ -9,7 +9,11 @@ SIM = poppy sim
 EQUIV = eqcheck --config
 
 # $(call synthesize,OUT_DIR,SDC,SOURCES)
-synthesize = $(SYNTH) $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+# gatesyn reports an SDC line that it cannot run as warning SDC-002 and goes on, so such a
+# line fails the step here: the constraints stop on purpose where sign-off's helper is missing.
+synthesize = $(SYNTH) $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }; \
+	if grep -q 'SDC-002' $(1)/synth.log; then grep 'SDC-002' $(1)/synth.log | head -5; \
+	echo "synthesis: a constraint line did not run"; exit 1; fi
 
 # $(call place_and_route,SCRIPT,LOG)
 place_and_route = $(PNR) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
