@@ -65,3 +65,8 @@ output_ns = [0.0, 1.2]
 figure = "ctu_cycles_at_16_lanes"
 value = "bench_ctu_cycles * bench_lanes / 16"
 max = 260
+
+# Outline fixed at RTL freeze: bounding box 284.58 x 237.06 um
+[[goal]]
+figure = "die_area_um2"
+max = 67463
