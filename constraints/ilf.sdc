@@ -7,12 +7,16 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # Port budgets count from the mean clock arrival at the registers, which sign-off's helper
-# finds once the tree is built. Without the helper they count from the clock's edge.
-if {[file exists /opt/signoff/sdc.tcl]} {
-    source /opt/signoff/sdc.tcl
-} else {
-    proc at_mean_arrival {clock} { list -clock $clock }
+# finds once the tree is built. Without it the budgets would quietly count from the clock's
+# edge, so a missing helper stops every tool that reads these constraints.
+set sdc_helper /opt/signoff/sdc.tcl
+if {[info exists ::env(SDC_HELPER)]} {
+    set sdc_helper $::env(SDC_HELPER)
 }
+if {![file readable $sdc_helper]} {
+    error "constraints: the sign-off SDC helper $sdc_helper is missing"
+}
+source $sdc_helper
 
 # CLOCKS
 # Times are in ps and loads in fF, the units of the kit's libraries.

@@ -51,8 +51,9 @@ transfer as soon as the lag rule allows and never stalls the output, measured
 changes.
 
 ``LANES`` is a parameter of ``deblock_v``, ``deblock_h`` and ``sao``. Only 16
-is built so far. At 8 and 4 lanes the sequencer would need two or four cycles
-a step and the kernels would be shared across them.
+is implemented, and the units stop elaboration at any other value. At 8 and 4
+lanes the sequencer would need two or four cycles a step and the kernels would
+be shared across them.
 
 Block positions
 ---------------

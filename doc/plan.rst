@@ -199,10 +199,12 @@ Units and pipeline
 The pipeline advances on a single enable. The enable needs the next beat of
 the draining port (or the end of the slot) and room in the output skid buffer.
 Clock-gate enables are derived from it, and SRAM read data that are in flight
-when it drops are caught in hold registers. ``LANES`` (16, 8 or 4 luma samples
-a cycle) sets how many cycles a beat takes in the filters (1, 2 or 4). It is
-chosen at the first synthesis to come nearest 80,000 cells, and throughput
-scales with it. The pipeline units are described in doc/pipeline.rst and the
+when it drops are caught in hold registers. ``LANES`` is the number of luma
+samples filtered a cycle. The plan allows 16, 8 or 4, at which a beat would take
+1, 2 or 4 cycles in the filters, and the value was chosen at the first synthesis
+to come nearest 80,000 cells. Only 16 is implemented in this release, and any
+other value stops elaboration with an error, so that a variant cannot come out
+as the 16-lane design unnoticed. The pipeline units are described in doc/pipeline.rst and the
 control units in doc/control.rst.
 
 Memories

@@ -7,9 +7,9 @@ no logic of its own beyond wiring and tie-offs. Names here are the RTL's.
 Top parameters
 --------------
 
-``LANES`` (4, 8 or 16; default 16) is the number of luma samples filtered per
-cycle. At 16 a beat is taken every cycle; at 8 or 4 each beat takes 2 or 4
-cycles. Only the filter units use it.
+``LANES`` (default 16) is the number of luma samples filtered per cycle. Only
+16 is implemented. ``ilf``, ``deblock_v``, ``deblock_h`` and ``sao`` stop
+elaboration with an error at any other value.
 
 Hierarchy
 ---------

@@ -5,7 +5,8 @@ SIGNOFF_JOBS ?= 8
 CHECK_FUNCTION ?= lock,design,bench,coverage,mutants
 CHECK_ROUTED ?= placement,macros,grid,routing,frozen,structure,crossings,slack,electrical
 
-.PHONY: check check-function check-layout check-early check-routed check-equiv check-own signoff
+.PHONY: check check-function check-layout check-early check-routed check-equiv check-own signoff \
+        constraints-bad-case lanes-bad-case
 
 check: check-function check-layout check-early check-routed check-equiv check-own
 
@@ -31,3 +32,36 @@ check-equiv: equiv-synth equiv-final equiv-bad-case
 signoff: gds handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)
 	$(MAKE) check-own
+
+# BAD CASES OF THE SOURCES
+# Without sign-off's SDC helper the port budgets would count from the clock's edge, so the
+# constraints stop synthesis and the timer instead. Both are run here with the helper missing.
+BAD_HELPER := /nonexistent/sdc.tcl
+
+constraints-bad-case:
+	@rm -rf build/constraints_bad
+	@mkdir -p build/constraints_bad
+	@if ( export SDC_HELPER=$(BAD_HELPER); $(call synthesize,build/constraints_bad,$(SDC),$(RTL_FILES)) ) \
+		> build/constraints_bad/synthesis.out 2>&1; then \
+		echo "bad case: synthesis ran without the SDC helper"; exit 1; fi
+	@grep -q 'helper $(BAD_HELPER) is missing' build/constraints_bad/synth.log || \
+		{ echo "bad case: synthesis failed for another reason"; tail -5 build/constraints_bad/synthesis.out; exit 1; }
+	@echo "bad case: synthesis stops without the SDC helper, as it must"
+	@echo 'read_sdc $(SDC)' > build/constraints_bad/read_constraints.tcl
+	@if SDC_HELPER=$(BAD_HELPER) $(PNR) build/constraints_bad/read_constraints.tcl > build/constraints_bad/timer.log 2>&1; then \
+		echo "bad case: the timer read the constraints without the SDC helper"; exit 1; fi
+	@grep -q 'helper $(BAD_HELPER) is missing' build/constraints_bad/timer.log || \
+		{ echo "bad case: the timer failed for another reason"; tail -5 build/constraints_bad/timer.log; exit 1; }
+	@echo "bad case: the timer stops without the SDC helper, as it must"
+
+# Only the 16-lane pipeline is built, so elaboration at 8 or 4 lanes must stop with its message.
+lanes-bad-case:
+	@mkdir -p build/lanes_bad
+	@for lanes in 8 4; do \
+		log=build/lanes_bad/lanes_$$lanes.log; \
+		if yosys -p "read_slang -G LANES=$$lanes --top $(TOP) models/*.sv $(RTL_FILES)" > $$log 2>&1; then \
+			echo "bad case: LANES = $$lanes elaborated"; exit 1; fi; \
+		grep -q "LANES = $$lanes is not implemented" $$log || \
+			{ echo "bad case: LANES = $$lanes failed for another reason, see $$log"; exit 1; }; \
+		echo "bad case: LANES = $$lanes stops elaboration, as it must"; \
+	done

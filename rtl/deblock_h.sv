@@ -32,6 +32,12 @@ module deblock_h #(
   output logic [1:0]            horizontal_control
 );
 
+  // LANES
+  // Only the 16-lane pipeline is implemented, so any other value stops elaboration.
+  if (LANES != 16) begin : g_lanes_not_built
+    $fatal(1, "LANES = %0d is not implemented, only 16", LANES);
+  end
+
   typedef struct packed {
     logic [7:0]  slot_col;
     logic [7:0]  slot_row;

@@ -79,6 +79,12 @@ module ilf #(
   output logic [15:0]  scan_out
 );
 
+  // LANES
+  // Only the 16-lane pipeline is implemented, so any other value stops elaboration.
+  if (LANES != 16) begin : g_lanes_not_built
+    $fatal(1, "LANES = %0d is not implemented, only 16", LANES);
+  end
+
   // RESETS
   logic core_pin_reset_n;
   logic core_reset_n;
