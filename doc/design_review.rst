@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 each fault they could show with its failing case. Rows R1 to R9 come from that
 review. The plan was then fixed, and a second review of the specification
-found the cases S1 to S3.
+found the cases S1 to S4.
 
 The reviewers recomputed and found these to hold: the macro area (16,502 um2)
 and the L of about 45,800 um2 in a 262 x 219 um box, the pin counts against
@@ -185,3 +185,20 @@ earlier mark.
        transfers at the ports would take about 594 kbit.
      - ``+test=stress +case=tests/cases/s32_partial +seed=12``, whose row-core
        drivers offer a header only with the whole transfer held (passing)
+   * - S4
+     - A core reset or SOFT_RESET arrives after a row port has taken a header
+       and 100 blocks of a transfer. The block drops the transfer, but a row
+       core that is not reset with it goes on with block 101 after the
+       reset, and the port takes that beat for a header.
+     - high
+     - The row cores must drop the transfer in progress at a core reset or
+       SOFT_RESET and send the next picture from its first transfer after
+       the new START (Interface, Resets). The block cannot tell a stale
+       block from a header, so no RTL change would make the old transfer
+       safe. A port that takes a malformed header sets
+       ``INT_STATUS.header_error``.
+     - ``+test=reset_mid_transfer +case=tests/cases/s64_small +gaps=20
+       +stalls=20 +seed=13``, a core reset and then a SOFT_RESET each after a
+       header and 100 blocks, the next picture checked in full (passing);
+       ``make bench-reset-hazard`` runs it with row cores that keep their
+       transfer and must see it fail (passing)

@@ -83,6 +83,17 @@ reset. The output buffer uses ``m_axis_tready`` directly, with no registered
 copy. ``hreadyout`` is high with no transfer taken while the ``hclk`` domain
 is in reset, from the moment ``hresetn`` falls.
 
+A core reset or SOFT_RESET can arrive in the middle of a transfer. The block
+drops what it has taken of that transfer, and the row cores must drop the rest
+of it too. Each row core stops offering its open transfer, including a beat
+whose valid is already high, and after the release and a new ``START`` sends
+the picture again from its first transfer, header first. The block cannot tell
+a stale block from a header. A row core that goes on with block 101 of its
+transfer after the reset has that beat taken as a header, which sets
+``INT_STATUS.header_error`` and corrupts the picture. ``ref_progress<n>``
+counts from 0 again after the reset, so reference fetch restarts its bases at
+0 too.
+
 In scan test (``test_mode`` = 1) both reset synchronizers are bypassed and
 every clock gate is forced open.
 
@@ -183,7 +194,8 @@ Handshake
 
 A beat moves when ``row<n>_valid`` and ``row<n>_ready`` are both high at a
 rising edge of ``core_clk``. Once ``row<n>_valid`` is high it stays high, with
-the data unchanged, until the beat moves. ``row<n>_ready`` may be low for any
+the data unchanged, until the beat moves or a core reset drops the transfer
+(see Clocks and resets). ``row<n>_ready`` may be low for any
 number of cycles, and the port holds it low while another port drains. A row
 core may leave gaps between beats of a transfer. It must not raise valid for a
 header until it holds the whole transfer, because the header is what makes a

@@ -44,6 +44,8 @@ verdict and processor time of every run and the total, which must stay under
 40 s. ``make bench-sim`` repeats the same runs in the simulator, four-state.
 Logs go to ``build/bench/``. Both simulators give the same cycle counts, because each
 process draws from its own xorshift generator seeded from ``+seed``.
+``make bench-reset-hazard`` runs the bad case of run 13 (see Resets inside a
+transfer).
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +54,7 @@ process draws from its own xorshift generator seeded from ``+seed``.
      - Meaning
    * - ``+test=NAME``
      - ``stream`` (default), ``workload``, ``ahb``, ``core_reset``,
-       ``hreset``, ``reset_min`` or ``stress``.
+       ``hreset``, ``reset_min``, ``stress`` or ``reset_mid_transfer``.
    * - ``+case=DIR``
      - Case folder, relative to the project root.
    * - ``+seed=N``
@@ -88,6 +90,10 @@ process draws from its own xorshift generator seeded from ``+seed``.
        run and while one is armed.
    * - ``+enable_toggle=1``
      - Clears ``CTRL.enable`` now and then for a while.
+   * - ``+no_restart``, ``+no_restart=pin``, ``+no_restart=soft``
+     - In ``reset_mid_transfer``, the row cores keep their open transfer
+       through both resets, through ``core_rst_n`` alone or through
+       ``SOFT_RESET`` alone. The run must then fail.
 
 ``stress`` sets heavy defaults for the gap, stall, delay, noise and enable
 options (50% gaps, 40% stalls, 60% stalls at slot ends of up to 30 cycles),
@@ -177,11 +183,20 @@ Runs
        beats, ``CTRL.enable`` toggling and configuration writes during
        pictures.
      - R7, R8
+   * - 13
+     - ``+test=reset_mid_transfer +case=tests/cases/s64_small +gaps=20
+       +stalls=20 +seed=13``
+     - ``core_rst_n``, then ``SOFT_RESET``, after a port has taken the
+       header and 100 blocks of a transfer, each followed by a picture that
+       must come out exact from its first transfer. With seed 13 the pin
+       hits port 1 in transfer 0 of row 1, and ``SOFT_RESET`` port 0 in
+       transfer 2 of row 0.
+     -
 
 R8 is measured by the latency bench on the final netlist. Run 12 only gives
-the stalls around last beats at the ports. All twelve runs take 10.5 to 14.5 s
+the stalls around last beats at the ports. Runs 1 to 12 take 10.5 to 14.5 s
 of processor time on the RTL in Verilator, of which the 1080p picture takes
-3.5 to 4.5 s, and the build about a minute.
+3.5 to 4.5 s. Run 13 takes 0.3 to 0.4 s, and the build about a minute.
 
 How the checks work
 -------------------
@@ -266,6 +281,37 @@ row cores and writes the register, then requires a stretch of 16 cycles in
 which no port is ready and ``m_axis_tvalid`` is low. The stream was stalled
 with a beat waiting, so only the reset can lower ``m_axis_tvalid``.
 
+Resets inside a transfer
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A core reset abandons the picture, so the row cores must drop the transfer
+they are in and send the picture again from its first transfer after the
+next ``START``. Run 13 checks this with a reset in the middle of a transfer.
+The bench counts the beats each port accepts from valid and ready alone and
+follows the transfer windows to know where each transfer ends.
+
+Each reset comes after a random eighth to half of the picture has been
+output. The core domain still takes a beat at the first edge after
+``core_rst_n`` falls, so the bench then waits for a cycle in which a port
+has taken the header and 99 blocks with valid and ready both high, and drops
+the pin in that cycle, clear of both clocks' edges, for the minimum length.
+Block 100 moves at the first edge, and the domain enters reset with block
+101 offered and not taken. For ``SOFT_RESET`` the bench clears the row cores
+and stalls the stream in that same cycle and writes the register once block
+100 has moved, so that nothing else moves while the write crosses to the
+core domain. Each reset prints a ``note`` line with the port, CTU row and
+transfer it hit, and the run fails when no transfer reaches 100 blocks
+before its picture ends. The picture after each reset is checked like any
+other.
+
+With ``+no_restart`` the row cores keep their place through the reset and
+go on with block 101, which the port takes for a header. ``make
+bench-reset-hazard`` runs run 13 once with ``+no_restart`` and once with
+``+no_restart=soft`` and passes only when both runs fail after the ``note``
+line of the reset they change. On the RTL the first fails on
+``INT_STATUS.header_error`` and the second on the samples of the first block
+of the repeated picture.
+
 Registers
 ^^^^^^^^^
 
@@ -327,7 +373,8 @@ Not checked
   covers them.
 * The two fixed latencies, which the latency bench measures.
 * When row cores must be cleared around ``SOFT_RESET``. The specification
-  leaves this to software, and the bench clears them at the write.
+  leaves this to software, and the bench clears them at the write. Run 13
+  clears them one cycle earlier, at the edge that takes block 100.
 
 Some logic inside the block changes nothing at the ports, so its mutants
 survive the mutant check. No run can catch them, because the bench may not

@@ -10,7 +10,7 @@ BENCH_JOBS ?= 4
 BENCH_MODELS := $(wildcard models/*.sv)
 BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
 
-.PHONY: bench bench-sim
+.PHONY: bench bench-sim bench-reset-hazard
 
 # File list and runs, from design.json
 $(BENCH_BUILD)/sources.f $(BENCH_BUILD)/runs.txt: design.json
@@ -22,7 +22,7 @@ $(BENCH_BUILD)/sources.f $(BENCH_BUILD)/runs.txt: design.json
 		$(BENCH_BUILD)/sources.f $(BENCH_BUILD)/runs.txt $(BENCH_MODELS)
 
 $(BENCH_BUILD)/obj/bench: $(BENCH_BUILD)/sources.f $(wildcard rtl/*.sv tb/*.sv models/*.sv)
-	$(VERILATOR) --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	$(VERILATOR) --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 		--x-initial unique --x-assign unique --top-module $(BENCH_TOP) -f $< --Mdir $(@D) -o bench \
 		> $(BENCH_BUILD)/build.log 2>&1 || { grep -A4 '%Error' $(BENCH_BUILD)/build.log | head -20; exit 1; }
 	MAKEFLAGS= make -s -C $(@D) -f V$(BENCH_TOP).mk -j $(BENCH_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
@@ -50,3 +50,25 @@ bench-sim: $(BENCH_BUILD)/sources.f $(BENCH_BUILD)/runs.txt
 		then :; else failed=$$((failed + 1)); fi; \
 	done < $(BENCH_BUILD)/runs.txt; \
 	echo "$$failed of $$number runs failed"; test $$failed -eq 0
+
+# Bad case of the mid-transfer reset run: row cores that go on with their open transfer after the reset must make it
+# fail, first at the core_rst_n pin and then, with the pin handled right, at SOFT_RESET. Each run must reach its reset
+# before the first error, so a run that fails for another reason does not count.
+bench-reset-hazard: $(BENCH_BUILD)/obj/bench $(BENCH_BUILD)/runs.txt
+	@run=$$(grep -m1 -e '+test=reset_mid_transfer ' $(BENCH_BUILD)/runs.txt); \
+	test -n "$$run" || { echo "design.json has no reset_mid_transfer run"; exit 1; }; \
+	failed=0; \
+	for keep in pin soft; do \
+		if [ $$keep = pin ]; then option=+no_restart; reset=core_rst_n; else option=+no_restart=soft; reset=SOFT_RESET; fi; \
+		log=$(BENCH_BUILD)/reset_hazard_$$keep.log; \
+		$(BENCH_BUILD)/obj/bench +verilator+seed+1 $$run $$option > $$log 2>&1; \
+		order=$$(awk -v note="^note: $$reset after header" '$$0 ~ note { reached = 1 } /^ERROR/ { print reached + 0; exit }' $$log); \
+		if grep -q '^BENCH PASS$$' $$log || ! grep -q '^BENCH FAIL' $$log; then \
+			echo "bad case $$option: the bench did not fail, see $$log"; failed=1; \
+		elif [ "$$order" != 1 ]; then \
+			echo "bad case $$option: the bench failed before $$reset hit a transfer, see $$log"; failed=1; \
+		else \
+			echo "bad case $$option: the bench failed, as it must"; grep -m1 "^note: $$reset" $$log; grep -m2 '^ERROR' $$log; \
+		fi; \
+	done; \
+	test $$failed -eq 0

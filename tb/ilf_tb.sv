@@ -118,6 +118,8 @@ module ilf_tb;
   int          bad_header = -1;
   int          config_noise = 0;
   int          enable_toggle = 0;
+  logic        keep_on_pin_reset = 1'b0;    // row cores go on with their open transfer after the reset
+  logic        keep_on_soft_reset = 1'b0;
   logic [63:0] host_random = 64'd1;
 
   function automatic int host_draw(int limit);
@@ -140,6 +142,7 @@ module ilf_tb;
   // BENCH STATE SHARED WITH THE CHECKERS
   logic        core_hold = 1'b1;
   logic        core_flush = 1'b0;
+  logic        keep_transfer = 1'b0;
   logic        soft_window = 1'b0;
   int          starts = 0;
   logic        enable_written = 1'b0;
@@ -162,6 +165,7 @@ module ilf_tb;
       .clk(core_clk),
       .rst_n(core_rst_n),
       .flush(core_flush),
+      .keep_transfer(keep_transfer),
       .port(n),
       .load(load),
       .geometry(geometry),
@@ -229,6 +233,37 @@ module ilf_tb;
     .held_events(held_events),
     .cycle(cycle)
   );
+
+  // OPEN TRANSFERS
+  // Beats each port has accepted of its open transfer, header included, seen from valid and ready alone
+  int open_beats [PORTS];
+  int open_row [PORTS];
+  int open_column [PORTS];
+
+  function automatic void rewind_open_transfers();
+    for (int n = 0; n < PORTS; n++) begin
+      open_beats[n] = 0;
+      open_row[n] = n;
+      open_column[n] = 0;
+    end
+  endfunction
+
+  initial rewind_open_transfers();
+
+  always @(posedge core_clk)
+    if (load)
+      for (int n = 0; n < PORTS; n++)
+        if (row_valid[n] && row_ready[n]) begin
+          open_beats[n]++;
+          if (open_beats[n] == transfer_beats(geometry, open_row[n], open_column[n])) begin
+            open_beats[n] = 0;
+            open_column[n]++;
+            if (open_column[n] == geometry.ctu_cols) begin
+              open_column[n] = 0;
+              open_row[n] = open_row[n] + PORTS < geometry.ctu_rows ? open_row[n] + PORTS : n;
+            end
+          end
+        end
 
   // CLOCK GENERATION
   initial begin
@@ -1368,6 +1403,111 @@ module ilf_tb;
     final_checks();
   endtask
 
+  // RESETS IN MID-TRANSFER
+  localparam int HIT_BLOCKS = 100;
+
+  // Finds a port whose next edge takes block HIT_BLOCKS of a transfer, and returns just after the edge before it.
+  // The port is -1 when the picture ends first.
+  task automatic wait_hit(output int port);
+    int done_before;
+    done_before = pictures_done;
+    port = -1;
+    while (port < 0 && pictures_done == done_before) begin
+      @(posedge core_clk);
+      #0.01;
+      for (int n = 0; n < PORTS; n++)
+        if (port < 0 && open_beats[n] == HIT_BLOCKS && row_valid[n] && row_ready[n])
+          port = n;
+    end
+  endtask
+
+  function automatic void check_hit(string what, int port, int row, int column);
+    if (open_beats[port] != HIT_BLOCKS + 1)
+      fail($sformatf("%s: port %0d has %0d beats of row %0d transfer %0d accepted, expected the header and %0d blocks",
+                     what, port, open_beats[port], row, column, HIT_BLOCKS));
+    else
+      $display("note: %s after header and %0d blocks on port %0d (row %0d, transfer %0d, cycle %0d)", what,
+               HIT_BLOCKS, port, row, column, cycle);
+  endfunction
+
+  task automatic test_reset_mid_transfer();
+    int port;
+    int row;
+    int column;
+    power_up(1'b0);
+    configure();
+    core_hold = 1'b0;
+
+    // CORE_RST_N AFTER HEADER AND 100 BLOCKS
+    // The core domain still takes a beat at the first edge after the pin falls, so the pin falls in the cycle whose
+    // edge takes block 100. The domain then enters reset with block 101 offered and not taken.
+    start_picture();
+    wait_output(beats_out + host_range(picture_blocks / 8, picture_blocks / 2));
+    wait_hit(port);
+    if (port < 0) begin
+      fail($sformatf("no transfer reached %0d blocks before the picture ended, so core_rst_n was not tested",
+                     HIT_BLOCKS));
+      finish_run();
+    end
+    row = open_row[port];
+    column = open_column[port];
+    settle(1'b1, 1'b1);
+    if (open_beats[port] != HIT_BLOCKS || !row_valid[port] || !row_ready[port])
+      fail($sformatf("port %0d moved on before core_rst_n fell", port));
+    keep_transfer = keep_on_pin_reset;
+    assert_core_reset();
+    @(posedge core_clk);
+    #0.01;
+    check_hit("core_rst_n", port, row, column);
+    #(minimum_reset() - ($realtime - core_reset_time));
+    settle(1'b1, 1'b1);
+    core_rst_n = 1'b1;
+    keep_transfer = 1'b0;
+    if (!keep_on_pin_reset)
+      rewind_open_transfers();
+    expect_no_grant(300, "after core_rst_n in mid-transfer");
+    run_pictures(1, 1'b1);
+
+    // SOFT_RESET AFTER HEADER AND 100 BLOCKS
+    // The row cores are cleared and the stream stalled before the edge that takes block 100, so nothing else moves
+    // on the port while the write crosses to the core domain.
+    start_picture();
+    wait_output(beats_out + host_range(picture_blocks / 8, picture_blocks / 2));
+    wait_hit(port);
+    if (port < 0) begin
+      fail($sformatf("no transfer reached %0d blocks before the picture ended, so SOFT_RESET was not tested",
+                     HIT_BLOCKS));
+      finish_run();
+    end
+    row = open_row[port];
+    column = open_column[port];
+    @(negedge core_clk);
+    keep_transfer = keep_on_soft_reset;
+    core_flush = 1'b1;
+    tready_low = 1'b1;
+    @(posedge core_clk);
+    #0.01;
+    check_hit("SOFT_RESET", port, row, column);
+    @(negedge core_clk);
+    soft_window = 1'b1;
+    ahb_write(ADDR_SOFT_RESET, 32'd1);
+    hclk_cycles(60);
+    @(negedge core_clk);
+    starts = 0;
+    core_reset_time = $realtime;
+    pic_count_base = pictures_done;
+    soft_window = 1'b0;
+    core_flush = 1'b0;
+    keep_transfer = 1'b0;
+    tready_low = 1'b0;
+    if (!keep_on_soft_reset)
+      rewind_open_transfers();
+    read_expect(ADDR_STATUS, 32'd0, "after SOFT_RESET in mid-transfer");
+    expect_no_grant(300, "after SOFT_RESET in mid-transfer");
+    run_pictures(1, 1'b1);
+    final_checks();
+  endtask
+
   // One reset of the chosen domains at minimum length, then the outcome the specification gives.
   task automatic minimum_reset_case(bit core, bit host, string what);
     logic [31:0] value;
@@ -1533,6 +1673,7 @@ module ilf_tb;
   endtask
 
   task automatic read_settings();
+    string kept;
     case (test_name)
       "stress": begin
         gap_percent = 50;
@@ -1567,6 +1708,15 @@ module ilf_tb;
     void'($value$plusargs("bad_header=%d", bad_header));
     void'($value$plusargs("config_noise=%d", config_noise));
     void'($value$plusargs("enable_toggle=%d", enable_toggle));
+    if ($value$plusargs("no_restart=%s", kept)) begin
+      keep_on_pin_reset = kept == "pin";
+      keep_on_soft_reset = kept == "soft";
+      if (kept != "pin" && kept != "soft")
+        fail($sformatf("+no_restart=%s names no reset, expected pin or soft", kept));
+    end else if ($test$plusargs("no_restart")) begin
+      keep_on_pin_reset = 1'b1;
+      keep_on_soft_reset = 1'b1;
+    end
     if (gap_max < 1)
       gap_max = 1;
     if (test_name == "ahb")
@@ -1584,13 +1734,14 @@ module ilf_tb;
     total = pictures * repeat_count;
     load = 1'b1;
     case (test_name)
-      "stream", "stress": test_stream();
-      "workload":         test_workload();
-      "ahb":              test_ahb();
-      "core_reset":       test_core_reset();
-      "hreset":           test_hreset();
-      "reset_min":        test_reset_min();
-      default:            fail($sformatf("unknown test %s", test_name));
+      "stream", "stress":   test_stream();
+      "workload":           test_workload();
+      "ahb":                test_ahb();
+      "core_reset":         test_core_reset();
+      "hreset":             test_hreset();
+      "reset_min":          test_reset_min();
+      "reset_mid_transfer": test_reset_mid_transfer();
+      default:              fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

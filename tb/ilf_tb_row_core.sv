@@ -6,6 +6,7 @@ module ilf_tb_row_core
   input  logic         clk,
   input  logic         rst_n,
   input  logic         flush,             // row core cleared by software, valid low
+  input  logic         keep_transfer,     // a reset or a clear leaves the open transfer in place
   input  int           port,
   input  logic         load,
   input  geometry_t    geometry,
@@ -119,13 +120,14 @@ module ilf_tb_row_core
       idle = 1 + length % gap_max;
   endtask
 
-  // A pin reset keeps the first header offered, so that no port may take it while in reset.
+  // A pin reset keeps the first header offered, so that no port may take it while in reset. A core told to keep its
+  // transfer goes on through the reset and takes a clear as a hold.
   always @(posedge clk) begin
     if (!seeded) begin
       random_state = random_seed(seed, 100 + port);
       seeded = load;
     end
-    if (!rst_n || flush) begin
+    if ((!rst_n || flush) && !keep_transfer) begin
       rewind();
       valid <= !flush && can_offer();
       if (!flush && can_offer())
@@ -137,7 +139,7 @@ module ilf_tb_row_core
         if (idle > 0) begin
           idle--;
           valid <= 1'b0;
-        end else if (!hold && !parked() && can_offer()) begin
+        end else if (!hold && !flush && !parked() && can_offer()) begin
           valid <= 1'b1;
           data <= current_beat();
         end else
