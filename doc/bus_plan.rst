@@ -76,22 +76,30 @@ Output stream and row counters
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``sao_block_q`` pushes into the two-entry output buffer of ``axis_out``, whose
-head drives ``m_axis_*`` directly. The buffer was planned along the notch's
-north-facing edge, since the stream leaves 542 ps inside the block. The slot-done
-event is registered in ``axis_out`` (``slot_output_*``) and added into
-``ref_progress``, whose registers drive the pins on the upper arm's east edge
-and were planned against them, since the counters leave 402 ps inside.
+head drives ``m_axis_*`` directly. The buffer lies along the notch's
+north-facing edge under its pins, since the stream leaves 542 ps inside the
+block, and the handshake pins stand in the middle of the data pins, so that
+the ``m_axis_tready`` tree reaches at most half the buffer's length. The
+slot-done event is registered in ``axis_out`` (``slot_output_*``) and added
+into ``ref_progress``, whose registers drive the pins on the upper arm's east
+edge and stand against them, since the counters leave 402 ps inside. The
+slot-done register stands with the counters, between the stream and the
+counters of the upper rows.
 
 AHB-Lite
 ^^^^^^^^
 
-``ahb_regs`` sits at the west leg's south edge beside its pins. Configuration
-and START cross to ``core_clk`` through ``u_start_cdc`` into the pending
-configuration and from there into the scheduler's ``cfg_*`` registers. Status
-and the eight counts cross back through ``u_status_cdc`` into the ``FILTERED``
-registers. A crossing carries no station, because its data must be stable when
-the request arrives. The constraints bound each crossing to one core period
-(952 ps) without clock latency.
+The ``hclk`` registers of ``ahb_regs`` sit at the west leg's south edge beside
+their pins, with the ``hclk`` side of both crossings. Configuration and START
+cross to ``core_clk`` through ``u_start_cdc`` into the pending configuration
+and from there into the scheduler's ``cfg_*`` registers. Status and the eight
+counts cross back through ``u_status_cdc`` into the ``FILTERED`` registers.
+The core side of the configuration crossing stands with the scheduler and that
+of the status crossing with the row counters, so each crossing spans the
+distance between the south edge and the upper arm. A crossing carries no
+station, because its data must be stable when the request arrives. The
+constraints bound each crossing to one core period (952 ps) without clock
+latency.
 
 Measurement
 -----------

@@ -654,6 +654,55 @@ The east part of the upper arm, above the notch, is the densest region. Its
 15 macros (7,022 um2) take 61% of its 11,466 um2, beside the stream and
 counter registers.
 
+Logic placement
+^^^^^^^^^^^^^^^
+
+The placer is given the plan's places for the registers of the units that sit
+at the pins or where buses meet. After flat synthesis only registers and a few
+named cells keep their unit's name, so the regions hold registers and the
+logic between them follows by wire length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Members
+     - Place
+   * - ``ahb_regs``
+     - the ``hclk`` registers of ``ahb_regs``, with the ``hclk`` side of both
+       crossings
+     - west leg's south edge, east of row port 0, 30 x 30 um
+   * - row port n
+     - port register and collector station n
+     - the port's stretch of its edge, 20 um deep
+   * - skid buffer
+     - ``deblock_v`` skid buffer
+     - northwest corner, where the two chains meet, 30 x 35 um
+   * - scheduler
+     - the scheduler, with the core side of the configuration crossing
+     - east of the left-context SRAMs, under the north ports
+   * - address station
+     - line-store address station
+     - inner corner of the L, where the farthest luma and chroma banks are
+       about equally far
+   * - ``axis_out``
+     - output buffer
+     - along the notch's north-facing edge, under the deblocked-above SRAMs
+   * - row counters
+     - ``ref_progress`` registers, the slot-done event of ``axis_out`` and the
+       core side of the status crossing
+     - upper arm's east edge, 5 um deep
+
+The placer closes a region that holds cells to every other cell. The regions
+therefore serve a first, quick placement only, and the timing-driven placement
+starts from its result with the regions removed. Keeping the members fixed
+through the timing-driven placement instead was tried (run r07) and crowded the
+rows around them to 92%, beyond what the router could clear.
+
+The stream's handshake pins stand in the middle of the data pins, because
+``m_axis_tready`` enables every bit of the output buffer, which lies along the
+data pins.
+
 Power
 ^^^^^
 

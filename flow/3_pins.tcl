@@ -25,8 +25,12 @@ proc take {pattern} {
 for {set row 0} {$row < 8} {incr row} {
     set row_ports($row) [concat [take "^row${row}_valid\$"] [take "^row${row}_data\\\["] [take "^row${row}_ready\$"]]
 }
-set stream [concat [take {^m_axis_tdata\[}] [take {^m_axis_tkeep\[}] [take {^m_axis_tuser\[}] \
-                [take {^m_axis_tlast$}] [take {^m_axis_tvalid$}] [take {^m_axis_tready$}]]
+# m_axis_tready enables every bit of the output buffer, which lies along these pins, so the
+# handshake pins stand in the middle of the data pins to halve the reach of its tree.
+set data [take {^m_axis_tdata\[}]
+set half [expr {[llength $data] / 2}]
+set stream [concat [lrange $data 0 [expr {$half - 1}]] [take {^m_axis_tlast$}] [take {^m_axis_tvalid$}] \
+                [take {^m_axis_tready$}] [lrange $data $half end] [take {^m_axis_tuser\[}] [take {^m_axis_tkeep\[}]]
 set counters {}
 for {set row 0} {$row < 8} {incr row} {
     lappend counters {*}[take "^ref_progress${row}\\\["]

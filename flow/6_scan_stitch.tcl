@@ -1,40 +1,13 @@
 source flow/platform.tcl
 read_stage 5_scan_swap
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+source flow/regions.tcl
 
 # FIRST PLACEMENT
 # A quick placement without timing gives the flops the places by which the chains are cut.
 global_placement -skip_io -density $stitch_density
-
-# CLOCK DOMAINS
-# Walk back from each scan flop's clock pin through buffers, inverters and clock gates to a port.
-proc clock_port {iterm} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { return "" }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-        }
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} { set driver $other }
-        }
-        if {$driver eq ""} { return "" }
-        set inst [$driver getInst]
-        set next ""
-        foreach pin {CLK A} {
-            if {[set found [$inst findITerm $pin]] ne "NULL"} {
-                set next $found
-                break
-            }
-        }
-        if {$next eq ""} { return "" }
-        set iterm $next
-    }
-    return ""
-}
+detailed_placement
+release_regions
 
 set domains [dict create core_clk {} hclk {}]
 set unclocked {}

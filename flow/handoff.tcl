@@ -52,8 +52,8 @@ write_verilog -remove_cells [dict keys $physical_only] $handoff/ilf.v
 write_sdc $handoff/ilf.sdc
 
 # PARASITICS
-# The kit has one set of extraction rules, so both corners get the same parasitics.
+# The kit has one set of extraction rules, so every corner gets the same parasitics.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
     write_spef $handoff/ilf_$corner.spef
 }

@@ -40,7 +40,7 @@ proc read_corner_views {corners} {
     set lib_dir $platform/lib/NLDM
     define_corners {*}$corners
     foreach corner $corners {
-        set tag [dict get {slow SS fast FF} $corner]
+        set tag [dict get {slow SS typical TT fast FF} $corner]
         foreach vt $vt_flavours {
             read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
             read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
@@ -98,4 +98,32 @@ proc outline {} {
         error "the die is not an L with one notch"
     }
     list [lindex $xs 2] [lindex $ys 2] [lindex $xs 1] [lindex $ys 1]
+}
+
+# Clock domain of a register: walk back from its clock pin through buffers, inverters and clock
+# gates to a port.
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set next ""
+        foreach pin {CLK A} {
+            if {[set found [$inst findITerm $pin]] ne "NULL"} {
+                set next $found
+                break
+            }
+        }
+        if {$next eq ""} { return "" }
+        set iterm $next
+    }
+    return ""
 }

@@ -60,6 +60,16 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set place_density 0.62
 set stitch_density 0.62
 
+# PLACEMENT REGIONS
+# The regions are closed to other cells in the first placement, so each is two to four times
+# the area of its members and the whole leaves room for the rest.
+set ahb_region {30.0 30.0}        ;# hclk side of the register block, at the west leg's south edge
+set port_region_depth 20.0        ;# ports with their stations, from the west and north edges
+set skid_region_size 35.0         ;# skid buffer of deblock_v in the northwest corner, west strip wide
+set scheduler_region {40.0 25.0}  ;# east of the left-context SRAMs, under the north ports
+set address_station_size 20.0     ;# line-store address station, at the inner corner of the L
+set counter_region_width 5.0      ;# row counters along the upper arm's east edge
+
 # CLOCK TREE
 set clock_wire_layer M5           ;# tree wires are estimated at M5's 19 ohm/um, not the platform's 51
 set clock_buffers {BUFx12f_ASAP7_75t_L}

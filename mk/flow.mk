@@ -57,8 +57,10 @@ previous_11_detail_route := 10_global_route.odb
 previous_12_fill := 11_detail_route.odb
 previous_13_eco := 12_fill.odb
 
-# From the clock tree on, stages also share the report procedures.
-flow_inputs = flow/$(1).tcl $(FLOW_COMMON) $(if $(filter $(ROUTE_STAGES),$(1)),flow/report.tcl)
+# From the clock tree on, stages also share the report procedures, and the stitch stage makes
+# the placement regions.
+flow_inputs = flow/$(1).tcl $(FLOW_COMMON) $(if $(filter $(ROUTE_STAGES),$(1)),flow/report.tcl) \
+	$(if $(filter 6_scan_stitch,$(1)),flow/regions.tcl)
 
 $(foreach stage,$(filter-out 1_floorplan,$(STAGES)),$(eval \
 $(STAMPS)/$(stage): $(call flow_inputs,$(stage)) $(FLOW_BUILD)/$(previous_$(stage)) FORCE ; $$(stamp_inputs)))
@@ -95,9 +97,15 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds.py
 # The abstract, netlist, constraints and parasitics come from one session, and the timing
 # model of each corner from a session of its own.
 HANDOFF := $(FLOW_BUILD)/handoff
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,ilf.lef ilf.v ilf.sdc ilf_slow.spef ilf_fast.spef)
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,ilf.lef ilf.v ilf.sdc $(HANDOFF_CORNERS:%=ilf_%.spef))
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF)/ilf_slow.lib $(HANDOFF)/ilf_fast.lib $(FLOW_BUILD)/final.gds
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CORNERS:%=$(HANDOFF)/ilf_%.lib) $(HANDOFF)/scan_chains.txt $(FLOW_BUILD)/final.gds
+
+# The scan stitch writes the order of every chain.
+$(HANDOFF)/scan_chains.txt: $(FLOW_BUILD)/6_scan_stitch.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/scan_chains.txt $@
 
 $(HANDOFF_VIEWS) &: $(FLOW_BUILD)/final.odb flow/handoff.tcl $(FLOW_COMMON)
 	@mkdir -p $(HANDOFF) $(FLOW_BUILD)/logs
