@@ -170,6 +170,37 @@ in ``tests/cases/`` (a netlist with 40% SLVT, and a square die with misplaced
 macros, pins, supplies and chains) and fails unless every item above fails
 there. All three are part of ``make check-own``.
 
+Stops on bad sources
+--------------------
+
+Three targets show that a wrong input stops the build rather than passing
+unnoticed. Each passes only when the tool stops with the expected message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - Expected stop
+   * - ``make constraints-bad-case``
+     - the sign-off SDC helper missing (``SDC_HELPER`` set to a path that
+       does not exist)
+     - synthesis and the timer stop on the constraints' error, so that the
+       port budgets are never counted from the clock edge
+   * - ``make lanes-bad-case``
+     - ``LANES`` = 8 and 4
+     - elaboration stops with the message that only 16 lanes are
+       implemented
+   * - ``make port-order-bad-case``
+     - a copy of the final DEF with ``row0_data[100]`` moved onto the south
+       edge
+     - the pin-order script refuses the pin, which is not on its edge
+
+``make port-order-check`` regenerates the pin-order tables from the final DEF
+and fails when they differ from the committed ones. ``make bench-reset-hazard``
+(Testbench, Resets inside a transfer) belongs to the same group. CI runs all
+of them.
+
 Netlists and cell models
 ------------------------
 

@@ -5,26 +5,40 @@ SIGNOFF_JOBS ?= 8
 CHECK_FUNCTION ?= lock,design,bench,coverage,mutants
 CHECK_ROUTED ?= placement,macros,grid,routing,frozen,structure,crossings,slack,electrical
 
-.PHONY: check check-function check-layout check-early check-routed check-equiv check-own signoff \
-        constraints-bad-case lanes-bad-case
+# make check runs its parts side by side: the function checks beside the layout flow, the
+# early run beside routing, and the routed, equivalence and own checks beside each other.
+# The thread counts keep the busiest stretch (the flow with the function checks, or the
+# routed run with the equivalence and netlist simulations) near 15 cores.
+CHECK_PARTS ?= 4
+CHECK_FUNCTION_JOBS ?= 4
+CHECK_EARLY_JOBS ?= 3
+CHECK_ROUTED_JOBS ?= 8
 
-check: check-function check-layout check-early check-routed check-equiv check-own
+.PHONY: check check-parts check-function check-layout check-early check-routed check-equiv check-own \
+        check-bad-cases signoff constraints-bad-case lanes-bad-case
+
+check:
+	$(MAKE) -j $(CHECK_PARTS) --output-sync=target check-parts
+
+check-parts: check-function check-layout check-early check-routed check-equiv check-own check-bad-cases
+
+check-bad-cases: constraints-bad-case lanes-bad-case bench-reset-hazard port-order-check port-order-bad-case
 
 check-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CHECK_FUNCTION) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_FUNCTION_JOBS) --only $(CHECK_FUNCTION) --out build/signoff/function
 
 # The flow at full size through detailed routing, the ECO, the GDS and the hand-off views
 check-layout: gds handoff
 
 check-early: $(BUILD)/placed.def
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/placed.def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_EARLY_JOBS) --early $(BUILD)/placed.def --out build/signoff/early
 
 # Illegal macros, unconnected supplies, unrouted nets, router DRC, crossings and slack on the
 # routed layout. Unconstrained endpoints and constraints that match nothing are found by the
 # early run on the placed DEF, with the same constraints: on the routed netlist that audit
 # takes about two hours. Misses listed in signoff/pending leave a run open, others fail it.
 check-routed: $(BUILD)/final.def
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CHECK_ROUTED) --out build/signoff/routed
+	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_ROUTED_JOBS) --only $(CHECK_ROUTED) --out build/signoff/routed
 
 check-equiv: equiv-synth equiv-final equiv-bad-case
 

@@ -1,0 +1,36 @@
+# PIN ORDER
+# The tables of doc/port_order.rst are generated from the final DEF. The DEF is built where it
+# is missing but not remade here, so that the tables can also be written from a copied layout.
+PORT_ORDER_DEF ?= $(FLOW_BUILD)/final.def
+PORT_ORDER_BUILD := $(FLOW_BUILD)/port_order
+PORT_ORDER_INPUT := $(if $(wildcard $(PORT_ORDER_DEF)),,$(PORT_ORDER_DEF))
+
+.PHONY: port-order port-order-check port-order-bad-case
+
+port-order: $(PORT_ORDER_INPUT)
+	tclsh scripts/port_order.tcl $(PORT_ORDER_DEF) doc/port_order.rst
+
+port-order-check: $(PORT_ORDER_INPUT)
+	@mkdir -p $(PORT_ORDER_BUILD)
+	tclsh scripts/port_order.tcl $(PORT_ORDER_DEF) $(PORT_ORDER_BUILD)/port_order.rst
+	@diff -u doc/port_order.rst $(PORT_ORDER_BUILD)/port_order.rst > $(PORT_ORDER_BUILD)/port_order.diff || \
+	    { head -40 $(PORT_ORDER_BUILD)/port_order.diff; \
+	      echo "doc/port_order.rst does not match $(PORT_ORDER_DEF), see make port-order"; exit 1; }
+	@echo "doc/port_order.rst matches $(PORT_ORDER_DEF)"
+
+# A copy of the DEF gets row0_data[100] on the south edge of the west leg, and the script
+# must refuse it for that pin.
+port-order-bad-case: $(PORT_ORDER_INPUT)
+	@mkdir -p $(PORT_ORDER_BUILD)
+	@awk 'moving && /FIXED|PLACED/ { sub(/\( *-?[0-9]+ +-?[0-9]+ *\)/, "( 150000 42 )"); moving = 0 } \
+	      index($$0, "- row0_data[100] + ") { moving = 1 } { print }' $(PORT_ORDER_DEF) > $(PORT_ORDER_BUILD)/moved_pin.def
+	@grep -q -F '+ FIXED ( 150000 42 ) N ;' $(PORT_ORDER_BUILD)/moved_pin.def || \
+	    { echo "bad case: row0_data[100] was not found in $(PORT_ORDER_DEF)"; exit 1; }
+	@if tclsh scripts/port_order.tcl $(PORT_ORDER_BUILD)/moved_pin.def $(PORT_ORDER_BUILD)/moved_pin.rst \
+	        > $(PORT_ORDER_BUILD)/moved_pin.log 2>&1; then \
+	    echo "bad case: port_order passed a DEF with row0_data[100] on the south edge"; exit 1; fi
+	@grep -q -F 'row0_data[100] (not on the west edge)' $(PORT_ORDER_BUILD)/moved_pin.log || \
+	    { cat $(PORT_ORDER_BUILD)/moved_pin.log; echo "bad case: port_order failed for another reason"; exit 1; }
+	@rm -f $(PORT_ORDER_BUILD)/moved_pin.def
+	@cat $(PORT_ORDER_BUILD)/moved_pin.log
+	@echo "bad case: port_order fails on a row pin moved onto the south edge, as it must"
