@@ -80,6 +80,24 @@ of the RTL and scripts it was made from.
      - 0 gcells
      - 0
      - 125,921 cells, 20,463 um2 of cells, box 284.58 x 237.06 um
+   * - r07 regions, members fixed
+     - not committed (regions held through placement)
+     - detailed routing, stopped
+     - +30.7 (placement, ideal clocks), +11.7 (global route)
+     - 0
+     - +5.2 (global route)
+     - 0 gcells
+     - 589 after 8 iterations, not converging
+     - fullest 10 um bin 88%
+   * - r08 regions as the start of placement
+     - fca2481 (RTL e1d7087)
+     - ECO, final DEF and GDS
+     - +76.9 (flow)
+     - 0
+     - +9.8 (flow)
+     - 0 gcells
+     - 0
+     - 126,013 cells, 21,252 um2 of cells, utilization 0.714
 
 r05 and r06 are described in r05_signoff.rst, and the whole run on r06 in
-r06_signoff.rst.
+r06_signoff.rst. r07 and r08 are in r07_r08_placement_regions.rst.
