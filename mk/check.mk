@@ -18,7 +18,7 @@ CHECK_ROUTED_JOBS ?= 8
         check-bad-cases signoff constraints-bad-case lanes-bad-case
 
 check:
-	$(MAKE) -j $(CHECK_PARTS) --output-sync=target check-parts
+	$(MAKE) -j $(CHECK_PARTS) --output-sync=target --no-print-directory check-parts
 
 check-parts: check-function check-layout check-early check-routed check-equiv check-own check-bad-cases
 
