@@ -76,8 +76,7 @@
       "+test=core_reset +case=tests/cases/s64_small +gaps=20 +stalls=20 +seed=9",
       "+test=hreset +case=tests/cases/s64_small +gaps=20 +stalls=20 +seed=10",
       "+test=reset_min +case=tests/cases/s64_small +seed=11",
-      "+test=stress +case=tests/cases/s32_partial +seed=12",
-      "+test=reset_mid_transfer +case=tests/cases/s64_small +gaps=20 +stalls=20 +seed=13"
+      "+test=stress +case=tests/cases/s32_partial +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -198,7 +198,8 @@ earlier mark.
        safe. A port that takes a malformed header sets
        ``INT_STATUS.header_error``.
      - ``+test=reset_mid_transfer +case=tests/cases/s64_small +gaps=20
-       +stalls=20 +seed=13``, a core reset and then a SOFT_RESET each after a
+       +stalls=20 +seed=13`` (run 13 of ``make bench``, outside the sign-off
+       command's 12 runs), a core reset and then a SOFT_RESET each after a
        header and 100 blocks, the next picture checked in full (passing);
        ``make bench-reset-hazard`` runs it with row cores that keep their
        transfer and must see it fail (passing)

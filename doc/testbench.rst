@@ -39,7 +39,10 @@ Running
 
 ``make bench`` builds the bench once with Verilator, with the options that
 sign-off uses, and runs it once for each entry of ``bench.plusargs`` in
-``design.json``, adding ``+period_ns`` of the first clock. It prints the
+``design.json`` and then for each extra run of ``mk/bench.mk``, adding
+``+period_ns`` of the first clock. The sign-off command takes at most 12 runs,
+all from ``design.json``, so run 13 is an extra run, which ``make bench`` and
+CI run but the sign-off bench, coverage and mutant checks do not. It prints the
 verdict and processor time of every run and the total, which must stay under
 40 s. ``make bench-sim`` repeats the same runs in the simulator, four-state.
 Logs go to ``build/bench/``. Both simulators give the same cycle counts, because each

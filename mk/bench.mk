@@ -12,13 +12,19 @@ BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.jso
 
 .PHONY: bench bench-sim bench-reset-hazard
 
-# File list and runs, from design.json
-$(BENCH_BUILD)/sources.f $(BENCH_BUILD)/runs.txt: design.json
+# The sign-off command takes at most 12 runs, all from design.json. The runs beyond them are
+# listed here, and make bench, make bench-sim and CI run them after those of design.json.
+BENCH_EXTRA_RUNS := +test=reset_mid_transfer +case=tests/cases/s64_small +gaps=20 +stalls=20 +seed=13
+export BENCH_EXTRA_RUNS
+
+# File list and runs, from design.json and the extra runs
+$(BENCH_BUILD)/sources.f $(BENCH_BUILD)/runs.txt: design.json mk/bench.mk
 	mkdir -p $(BENCH_BUILD)
-	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); bench = design["bench"]; \
+	$(PYTHON) -c 'import json, os, sys; design = json.load(open("design.json")); bench = design["bench"]; \
 		open(sys.argv[1], "w").write("\n".join(sys.argv[3:] + design["files"] + bench["files"]) + "\n"); \
 		period = " +period_ns=%g" % design["clocks"][0]["period_ns"]; \
-		open(sys.argv[2], "w").write("".join(run + period + "\n" for run in bench.get("plusargs") or [""]))' \
+		runs = (bench.get("plusargs") or [""]) + [run for run in os.environ["BENCH_EXTRA_RUNS"].split(";") if run]; \
+		open(sys.argv[2], "w").write("".join(run + period + "\n" for run in runs))' \
 		$(BENCH_BUILD)/sources.f $(BENCH_BUILD)/runs.txt $(BENCH_MODELS)
 
 $(BENCH_BUILD)/obj/bench: $(BENCH_BUILD)/sources.f $(wildcard rtl/*.sv tb/*.sv models/*.sv)
