@@ -8,8 +8,9 @@ Stations are plain registers that cut a bus into segments, and every segment
 must close in one ``core_clk`` cycle (952 ps). The handshake crossings between
 ``core_clk`` and ``hclk`` are the exception and carry no station. This note
 gives each bus with its stations and the reasons for them, then the measured
-segments. The figures come from the routed layout of run r06, the signed-off
-layout.
+segments. The figures come from the routed layout of run r08, the layout that
+the scripts build, whose units the placer puts by the plan (Design plan, Logic
+placement).
 
 Buses and stations
 ------------------
@@ -94,9 +95,11 @@ their pins, with the ``hclk`` side of both crossings. Configuration and START
 cross to ``core_clk`` through ``u_start_cdc`` into the pending configuration
 and from there into the scheduler's ``cfg_*`` registers. Status and the eight
 counts cross back through ``u_status_cdc`` into the ``FILTERED`` registers.
-The core side of the configuration crossing stands with the scheduler and that
-of the status crossing with the row counters, so each crossing spans the
-distance between the south edge and the upper arm. A crossing carries no
+The first placement puts the core side of the configuration crossing with the
+scheduler and that of the status crossing with the row counters, so that the
+crossings, rather than the register stages around them, span the way between
+the south edge and the upper arm (Results below give where they ended). A
+crossing carries no
 station, because its data must be stable when the request arrives. The
 constraints bound each crossing to one core period (952 ps) without clock
 latency.
@@ -146,9 +149,9 @@ layout stages. It reads the stage named by ``BUS_PLAN_STAGE`` (``final`` if
 unset) from ``FLOW_BUILD``, extracts parasitics from the routed wires, and
 writes ``BUS_PLAN_OUT`` (``reports/bus_plan.rst`` of the build folder if
 unset). ``make bus-plan`` writes them into this folder in about half a minute.
-The tables below come from the final stage (after the ECO) of run r06.
+The tables below come from the final stage (after the ECO) of run r08.
 
-Results for run r06
+Results for run r08
 -------------------
 
 Every segment meets setup at the slow corner, and none holds the block's
@@ -160,29 +163,29 @@ worst path. The thinnest are those below.
    * - Segment
      - Slack (ps)
      - Distance (um)
-   * - ``row7`` pins to port 7
-     - 79
-     - 13
-   * - port 5 to station 5
-     - 81
-     - 53
-   * - output buffer to stream pins
-     - 81
-     - 85
-   * - slot done to row counters
-     - 94
-     - 156
-   * - ``row4`` and ``row6`` pins to their ports
-     - 94
-     - 10 and 6
+   * - ``row6`` pins to port 6
+     - 77
+     - 33
    * - ``m_axis_tready`` to the output buffer
-     - 98
-     - 156, one pin to 584 register inputs
+     - 78
+     - 30, one pin to 584 register inputs
+   * - counters to ``ref_progress`` pins
+     - 102
+     - 9
+   * - slot done to row counters
+     - 116
+     - 32
+   * - ``above_word_q`` to the write buffer
+     - 121
+     - 9
+   * - handshake destination to pending configuration
+     - 123
+     - 5
 
-The placer was given the SRAM positions, the pins and soft blockages in the
-pin channels, but no fence for the logic, so some groups did not end up where
-the plan put them. The median positions of their cells in the routed DEF of
-run r05, whose placement r06 keeps but for six buffers (the die box is 284.6 x 237.1 um, the notch starts at x = 171.2 um
+Run r06, without placement regions, had seven segments under 100 ps, the
+thinnest 79 ps (runs/r07_r08_placement_regions.rst gives both sets). The
+median places of the registers that carry each unit's name in the placed DEF
+of r08 (the die box is 284.6 x 237.1 um, the notch starts at x = 171.2 um
 below y = 118.8 um) are:
 
 .. list-table::
@@ -193,38 +196,45 @@ below y = 118.8 um) are:
      - Median x, y (um)
    * - ``u_row_collect``
      - west and north edges
-     - 22, 224
+     - 17, 224
    * - ``u_scheduler``
      - northwest corner
-     - 114, 214
+     - 119, 221
    * - ``u_deblock_v``
      - northwest corner
-     - 31, 141
+     - 32, 149
    * - ``u_deblock_h``
      - near the inner corner
-     - 60, 128
+     - 63, 111
    * - ``u_sao``
      - towards the inner corner
-     - 114, 120
+     - 119, 127
    * - ``u_axis_out``
      - notch's north-facing edge
-     - 136, 119
+     - 242, 124
    * - ``u_row_counters``
      - upper arm's east edge
-     - 282, 188
-   * - ``u_ahb_regs``
-     - west leg's south edge
-     - 245, 210
+     - 279, 179
 
-* ``u_ahb_regs`` sits in the upper arm, by the status crossing and the row
-  counters, and not beside its pins at the west leg's south edge. The AHB-Lite
-  segments therefore run 344 um and 404 um, which the 2.5 ns ``hclk`` period
-  covers with 261 ps or more to spare. A fence at the pins would shorten them.
-* The address stations stand beside their address registers, so they split
-  nothing. The address reaches the farthest luma bank (151 um) and chroma bank
-  (98 um) in one cycle with 216 ps and 262 ps of slack.
-* The output buffer sits at the inner corner, and the stream pins lie up to
-  85 um east of it along the notch's north-facing edge.
+* The ``hclk`` registers of ``u_ahb_regs`` stand at their pins. The AHB-Lite
+  segments run 20 um and 59 um, with 629 ps and 641 ps to spare. The
+  configuration crossing spans 264 um to the scheduler's side, within its
+  952 ps bound with 400 ps to spare. The core side of the status crossing
+  started with the row counters but the timing-driven placement moved it
+  towards the ``hclk`` side, so the counts travel 231 um to it in one core
+  cycle (167 ps to spare) and the crossing itself 48 um.
+* The output buffer lies along its pins. The stream pins are 23 um from it,
+  and ``m_axis_tready`` reaches the buffer, spread along 100 um, with 78 ps
+  to spare, 20 ps less than in r06, where the buffer was packed at the inner
+  corner.
+* The line-store address register and its station both stand at the inner
+  corner. The way from the sequencer (93 um) and the way to the banks (102 um
+  to the luma banks, 146 um to the chroma banks) are cut there, and the
+  longest segment is 146 um against 151 um in r06.
+* ``u_deblock_v`` has a region for its skid buffer only, in the northwest
+  corner where the chains meet (stations 3 and 4 are 10 um and 34 um from
+  it). The rest of the unit lies south of the corner, between the west-leg
+  ports and the left-context and strip-delay SRAMs.
 
 Not covered here: hold and the fast corner, coupling between the bus nets (the
 extraction keeps no couplings for the timer), and the sign-off extraction. The

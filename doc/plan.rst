@@ -719,10 +719,10 @@ Bus plan
 
 Long buses are pipelined by stations, which are plain registers placed along
 the route. The lengths below are Manhattan distances between the planned unit
-positions, for checking the plan. The routed delay of each segment is filled
-in from the final layout. Long runs use M6 (horizontal) and M7 (vertical), and
+positions, for checking the plan. The bus plan gives the routed delay and
+slack of every segment of the final layout. Long runs use M6 (horizontal) and M7 (vertical), and
 M4 and M5 near the pins and macros. The router chooses each net's layers, so
-the routed layers are recorded with the delays.
+the bus plan records the routed layers with the delays.
 
 .. list-table::
    :header-rows: 1
@@ -732,85 +732,71 @@ the routed layers are recorded with the delays.
      - Stations
      - Segments (planned length, um)
      - Layers
-     - Routed delay per segment
    * - west collector, ports 0-3 to the northwest corner
      - 272 + 6
      - one at each port
      - port 0 to 1 (55), 1 to 2 (55), 2 to 3 (55), 3 to merge (25)
      - M7, M5
-     - to be measured after routing
    * - north collector, ports 7-4 to the northwest corner
      - 272 + 6
      - one at each port
      - port 7 to 6 (65), 6 to 5 (66), 5 to 4 (65), 4 to merge (25)
      - M6, M4
-     - to be measured after routing
    * - last-beat pulses, each port to ``received[n]``
      - 8 x 1
      - one on each
      - port 7 to station (110), station to scheduler (110)
      - M6, M7
-     - to be measured after routing
    * - line-store address, west leg
      - about 20
      - one
      - scheduler to station (90), station to farthest luma bank (90)
      - M7, M5
-     - to be measured after routing
    * - line-store address, upper arm
      - about 20
      - one
      - scheduler to station (115), station to farthest chroma bank (110)
      - M6, M4
-     - to be measured after routing
    * - line-store read data, luma
      - 160
      - one
      - farthest bank to station (115), station to ``deblock_h`` (115)
      - M6, M7
-     - to be measured after routing
    * - line-store read data, chroma
      - 160
      - one
      - farthest bank to station (95), station to ``deblock_h`` (85)
      - M6, M7
-     - to be measured after routing
    * - line-store write data, luma and chroma
      - 160 each
      - one each
      - ``deblock_v`` to station (100), station to farthest bank (100 to 110)
      - M6, M7
-     - to be measured after routing
    * - deblocked above, write and read
      - 320
      - none
      - ``deblock_h`` to macros (125), macros to ``sao`` (100)
      - M6, M7
-     - to be measured after routing
    * - output stream
      - 315
      - ``axis_out`` registers at the pins
      - ``sao`` to the far end of the notch edge (up to 100)
      - M6, M5
-     - to be measured after routing
    * - row counters
      - 20 in, 128 out
      - ``row_counters`` registers at the pins
      - ``axis_out`` to ``row_counters`` (110)
      - M6, M7
-     - to be measured after routing
    * - AHB-Lite to the core, configuration and status
      - about 60
      - none, a handshake crossing
      - ``ahb_regs`` to scheduler (235)
      - M7, M6
-     - to be measured after routing
    * - counts to AHB-Lite
      - 128
      - none, a handshake crossing
      - ``row_counters`` to ``ahb_regs`` (335)
      - M6, M7
-     - to be measured after routing
 
 No segment on a core-clock path is longer than about 125 um. That leaves most
 of the 0.952 ns cycle to the wire once flop overheads and the macros'
