@@ -1,0 +1,644 @@
+Integration notes
+=================
+
+``ilf`` is the HEVC in-loop filter of one decoder. It takes reconstructed
+blocks from the decoder's eight row cores on eight row ports, streams the
+filtered blocks to the frame-store writer on a 256-bit AXI4-Stream, tells
+reference fetch through eight counters which CTUs are out, and has its
+registers on an AHB-Lite subordinate port. It is delivered as one hard block in
+ASAP7, an L-shaped outline whose southeast notch is left to the frame-store
+writer.
+
+The contracts at the ports are fixed in Interface, and we cite its sections
+rather than repeat them. Figures name their run. They come from r08, the layout
+that the repository builds. The whole sign-off run on r08 has not reported yet,
+so the few figures that only that run gives are still r06's and are marked so.
+
+Block and hand-off views
+------------------------
+
+The block is the module ``ilf`` with the ports of Interface, section Ports. Its
+outline is a box of 284.58 x 237.06 um less a notch of 113.40 x 118.80 um at
+the southeast corner, whose inner corner is at (171.18, 118.80) um. The pins
+stand on five edges:
+
+- row ports 0 to 3 on the west edge, row 0 southmost,
+- row ports 4 to 7 on the north edge, row 4 westmost,
+- the output stream on the north-facing edge of the notch, with
+  ``m_axis_tlast``, ``m_axis_tvalid`` and ``m_axis_tready`` between
+  ``m_axis_tdata[127]`` and ``m_axis_tdata[128]``,
+- the row counters on the east edge of the upper arm,
+- AHB-Lite, ``irq``, scan, clocks and resets on the south edge of the west leg.
+
+Pin order gives the position of every pin of r08.
+
+The RTL is built with ``LANES`` = 16 and stops elaboration at any other value,
+because the pipeline is written for 16 lanes only.
+
+``make handoff`` writes the views of the final layout to
+``build/ilf/handoff/``, and the GDS beside the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``build/ilf/final.gds``
+     - The routed layout with the cells' layouts merged in. The SRAMs have no
+       layout in the kit and stay empty boxes of their LEF size.
+   * - LEF
+     - ``ilf.lef``
+     - The abstract, a block macro of 284.58 x 237.06 um with every pin.
+       Every layer from the wells to Pad is obstructed over the west leg and
+       the upper arm, and the notch is left free.
+   * - Liberty
+     - ``ilf_slow.lib``, ``ilf_typical.lib``, ``ilf_fast.lib``
+     - Timing models of the final layout with its parasitics, at SS (0.63 V,
+       100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). Setup and hold of the
+       inputs, late and early clock-to-output of the outputs, and the checks
+       and insertion delay of both clocks.
+   * - netlist
+     - ``ilf.v``
+     - The final netlist with scan chains, clock tree, repair and ECO cells.
+       Taps and fill are left out.
+   * - SPEF
+     - ``ilf_slow.spef``, ``ilf_typical.spef``, ``ilf_fast.spef``
+     - Parasitics extracted from the routed wires.
+   * - SDC
+     - ``ilf.sdc``
+     - The block's constraints as timed in the layout flow.
+   * - scan chains
+     - ``scan_chains.txt``
+     - One line a scan flop with its chain, position from ``scan_in``, clock
+       and instance (see Scan).
+
+The kit has one set of extraction rules, so the three SPEF files come from one
+extraction and are identical. Every corner sees the same wires.
+
+Each Liberty model is written in a session of its own, from the constraints
+without their ``set_driving_cell``, because the chip brings its own drivers.
+The arcs therefore start at the block's pins. Inputs that the block ignores
+(for example ``hwdata[31:13]``) and outputs that are constant (for example
+``m_axis_tkeep``) have no arcs.
+
+The SRAMs have one typical timing view, which serves every corner with a 10%
+derate, and their power is a stated figure. The following rest on those views
+and are estimates:
+
+- the paths through the SRAMs in the Liberty models,
+- the power of 257.07 mW on the sustained 1080p workload (r08), of which
+  192.7 mW were the SRAMs in r06,
+- the static IR drop (see Power).
+
+No port arc passes through an SRAM. The core-clock ports are registered next
+to their pins, and the AHB-Lite ports reach only the registers of ``ahb_regs``.
+
+The SDC and the constraints of the Liberty models hold ``test_mode`` at 0 and
+time ``scan_en`` for hold alone, as the layout flow does. The views therefore
+describe functional timing and contain no timing of scan shift (see Scan). The
+port delays in ``ilf.sdc`` name reference registers of the netlist, so the file
+serves with the netlist and not with the Liberty models. The Liberty models
+give each output a late and an early clock-to-output arc. The early one
+carries an ``sdf_cond``, and a timer that takes the least and the greatest of
+parallel arcs reads them as intended.
+
+Clocks
+------
+
+``core_clk`` runs at 1.05 GHz (0.952 ns) and ``hclk`` at 400 MHz (2.5 ns),
+with the domains of Interface, section Clocks and resets. The two clocks are
+asynchronous and need no phase relation. Both must run while either reset is
+asserted.
+
+The Liberty models time everything from the block's clock pins, so their arcs
+contain the block's own clock tree. They give its insertion delay as the
+minimum and maximum clock tree path. The chip's tree should reach the block's
+clock pin earlier than the chip's own flops, so that the block's port
+registers and the chip's flops take the same edge. Timing at the ports gives
+the range that this lead must keep.
+
+.. list-table:: Clock figures of the Liberty models, 40 ps transition at the clock pin (r08)
+   :header-rows: 1
+
+   * - Clock and corner
+     - Minimum period (ps)
+     - Minimum pulse width, high and low (ps)
+     - Insertion delay, minimum (ps)
+     - Insertion delay, maximum (ps)
+   * - ``core_clk`` slow
+     - 875.2
+     - 151.2, 139.2
+     - 158.0
+     - 447.0
+   * - ``core_clk`` typical
+     - 633.6
+     - 95.0, 116.7
+     - 118.4
+     - 362.3
+   * - ``core_clk`` fast
+     - 593.1
+     - 88.0, 109.3
+     - 96.0
+     - 311.4
+   * - ``hclk`` slow
+     - 1122.5
+     - 110.5, 91.8
+     - 140.1
+     - 166.9
+   * - ``hclk`` typical
+     - 774.4
+     - 71.5, 66.5
+     - 107.7
+     - 132.2
+   * - ``hclk`` fast
+     - 582.6
+     - 50.6, 50.9
+     - 88.6
+     - 111.7
+
+Row cores
+---------
+
+Row core n sends CTU rows n, n+8, n+16 and so on of every picture, in order,
+on row port n. Each CTU row goes as one transfer per CTU column, a header beat
+followed by the block beats of the transfer's window in raster order. A row
+core keeps the last block column of each CTU back and sends it at the head of
+the next transfer, so transfer k covers the block columns ``B*k - 1`` to
+``B*k + B - 2``. Interface, section Transfers and the row-port order, gives
+the first and last windows of a row. At 1920 wide and S = 64 the transfers of a
+full CTU row have 240, 256 (transfers 1 to 28) and 272 blocks.
+
+A row core must raise valid for a header only when it holds the whole
+transfer. The header makes the transfer eligible, and a granted transfer
+keeps the filter's pipeline until its last beat. A core that sent a CTU while
+decoding it would hold the pipeline for about 2,000 cycles while the seven
+other ports wait. Each row core therefore needs a buffer of at least one
+transfer, at most 273 beats of 272 bits (74,256 bits) at S = 64.
+
+The handshake allows gaps between beats (Interface, section Handshake), but
+the throughput does not. The block meets 260 cycles a 64x64 CTU only at one
+beat a cycle (258.65 cycles at 1920x1080 in the testbench's sustained workload,
+with no gaps and no stalls, Testbench, section Throughput). Every gap cycle in
+a granted transfer costs the whole filter a cycle, so once granted, a row core
+must send its beats in consecutive cycles. It keeps the grant into its next
+transfer with no idle cycle when that transfer is eligible and its header
+follows the last block directly. A transfer of another port follows with at
+most one idle cycle when its header has waited in its port since 8 cycles
+before the draining transfer's last beat.
+
+The block grants transfer c+1 of row r only when row r-1 is far enough ahead
+(Interface, section Scheduling rules seen at the ports), with the margin set
+by the ``LAG`` register. A row core may run ahead of that and simply waits at
+``row<n>_ready``, which may stay low for any number of cycles.
+
+The header carries the CTU position and the slice and SAO fields of the CTU
+and of the CTU above, and each block beat its boundary strengths, QPs and
+bypass flags (Interface, sections Header beat and Block beat). The block holds
+no coding-tree state, so the row cores compute these. A header whose position
+is not the one that the port expects sets ``INT_STATUS.header_error``, and the
+transfer is processed as the expected one.
+
+Frame-store writer
+------------------
+
+Each beat carries one filtered 4x4 block:
+
+- ``m_axis_tdata[239:0]``, the samples in the layout of the block beat, and
+  zeros in ``m_axis_tdata[255:240]``,
+- ``m_axis_tkeep``, always ``0x3FFFFFFF``,
+- ``m_axis_tuser``, the block column ``bx`` in bits 9:0, the block row ``by``
+  in bits 20:10, and bit 21 set on the first beat of a picture,
+- ``m_axis_tlast``, set on the last beat of a slot.
+
+Interface, section Output stream, gives the exact windows. A slot is the work
+done for one transfer. It outputs the block columns ``B*k - 2`` to
+``B*k + B - 3``, first the bottom block row of the CTU row above and then the
+block rows of its own CTU row except the bottom one, which the last CTU row
+outputs as well. Slots of one CTU row come out in column order, and slots of
+different rows interleave in the order in which the scheduler grants them.
+The writer must therefore place each block by its ``tuser`` position and not
+by its place in the stream. Every block of a picture comes exactly once.
+
+``m_axis_tvalid`` and the payload hold until the beat is accepted. The output
+buffer has two entries and takes ``m_axis_tready`` directly, with no register,
+and the pipeline stops when the buffer is full. At full rate the stream
+carries a block almost every cycle (256 blocks a 64x64 CTU in 258.65 cycles),
+so each cycle with ``m_axis_tready`` low costs the filter about one cycle. The
+260-cycle requirement leaves 1.35 cycles a 64x64 CTU at 1920x1080 for row-core
+gaps and stream stalls together, and the estimate for 1920x1088 in the Design
+plan, section Throughput, leaves 0.5. The writer must therefore accept one
+beat a cycle sustained, 30 bytes of samples at 1.05 GHz.
+
+Reference fetch
+---------------
+
+``ref_progress<n>`` counts, modulo 2^16, the CTUs of row core n whose every
+sample has been accepted on the stream, from the core reset on and over all
+pictures. Reference fetch keeps, for each core, the count at which a picture
+began and compares against that base. CTU (r, c) of a picture N CTUs wide is
+out once::
+
+    (ref_progress<r mod 8> - base) mod 2^16  >  N * floor(r / 8) + c
+
+The count of a CTU row advances with the slots of the row below, and the last
+CTU row's counts wait until the same core's previous row is counted in full
+(Interface, section Row counters). A count can therefore step by more than
+one. It updates one cycle after the edge that accepts the slot's last beat.
+
+The difference to a base is exact until the count has moved 2^16 past it. A
+core has at most 8,192 CTUs in a picture (4096x4096 at S = 16), so bases of up
+to eight such pictures can be held at once.
+
+Note that the count says the stream accepted the beats, not that the
+frame-store writer has stored them. Where the writer can hold accepted beats,
+reference fetch must also wait for the writer.
+
+``ref_progress<n>`` is driven by a register on ``core_clk``. A fetch unit on
+another clock needs a crossing of its own, because a count can change in
+several bits at once. The ``FILTERED`` registers give the same counts on
+``hclk``, up to eight ``hclk`` cycles late. A core reset sets every count to
+0, and the bases start again at 0 with the next picture.
+
+AHB-Lite registers and interrupt
+--------------------------------
+
+The block is an AHB-Lite subordinate on ``hclk``. The bus gives it a 4 KiB
+region through ``hsel``, and the block decodes the whole of ``haddr[11:0]``
+with the map of Interface, section AHB-Lite registers, so no register aliases.
+Writes to PIC_WIDTH, PIC_HEIGHT, CTU_SIZE and LAG take one wait state while
+the value is checked, and holes, non-word or unaligned accesses, writes to
+read-only registers and illegal values take the two-cycle ERROR response. The
+bus must pass ERROR and wait states back to the manager.
+
+For each picture, software writes the picture configuration and then START,
+which arms the picture with a copy of the configuration. The picture starts
+once the previous one has output its last beat and ``CTRL.enable`` is set. One
+START can be armed while a picture runs.
+
+``irq`` is an active-high level from a register on ``hclk``. It is the OR of
+the ``INT_STATUS`` bits (``picture_done``, ``header_error``,
+``start_overrun``) that ``INT_ENABLE`` enables, and it falls when software
+clears those bits by writing 1 to them. It is low while ``hresetn`` is
+asserted.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer on their own clock. Each must stay low for at least 16
+``core_clk`` cycles and at least 4 ``hclk`` cycles with both clocks running,
+which is 15.2 ns at the rated clocks (Interface, section Clocks and resets,
+and the Design plan, section Resets). After the pin rises the domain stays in
+reset for two more cycles of its own clock. In scan test ``test_mode``
+bypasses both synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - At the block
+     - What the chip must do
+   * - ``core_rst_n``
+     - ``row<n>_ready`` and ``m_axis_tvalid`` low from the first ``core_clk``
+       edge after the pin falls. The picture is abandoned, and every
+       ``ref_progress<n>`` returns to 0. An armed START is dropped, and
+       ``STATUS.busy``, ``PIC_COUNT`` and ``FILTERED`` read 0. Other
+       registers keep their contents.
+     - Restart the row cores (below), take the picture on the stream as cut
+       off, restart the bases of reference fetch at 0, and write START again.
+   * - SOFT_RESET write
+     - The core domain is reset as by ``core_rst_n`` for 16 ``core_clk``
+       cycles. Ready and valid are already low at its first edge.
+     - As for ``core_rst_n``. The block gives the row cores no signal, so
+       software clears them at the write.
+   * - ``hresetn``
+     - All registers return to their reset values and ``irq`` is low. An AHB
+       transfer in progress and an armed START are dropped. A running picture
+       goes on with its configuration, and the stream and the counters are
+       not disturbed. Core events during the reset and the three ``hclk``
+       cycles after it are lost.
+     - Write ``CTRL`` again (``CTRL.enable`` reads 0 while the core still
+       grants transfers), and ``INT_ENABLE`` and the picture registers. Read
+       ``PIC_COUNT`` to find pictures whose ``picture_done`` was lost. Row
+       cores, writer and reference fetch carry on.
+
+On a core reset or a SOFT_RESET the row cores must drop the transfer in
+progress, even with a beat offered, and after software writes START again send
+the picture from its first transfer, header first. The block cannot detect a
+row core that was not restarted. After the reset every port expects a header,
+so a core that goes on with block 101 of its old transfer has that beat taken
+as a header and the rest counted as a new transfer. The exact behaviour of
+each reset at the ports is in Interface, section Clocks and resets.
+
+Timing at the ports
+-------------------
+
+The constraints give each interface a budget outside the block. The budgets
+count from the mean clock arrival at the block's port registers, and the setup
+uncertainty (30 ps on ``core_clk``, 75 ps on ``hclk``) comes out of the room
+inside. Every port also has a minimum delay of 0 outside, and the hold
+uncertainty is 8 ps. In shift mode every budget is 1.0 ns at the 10 ns period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget outside
+     - Period less budget
+   * - row ports
+     - ``row<n>_valid``, ``row<n>_data`` in, ``row<n>_ready`` out
+     - ``core_clk``
+     - 430 ps in and out
+     - 522 ps
+   * - output stream
+     - ``m_axis_t*`` out, ``m_axis_tready`` in
+     - ``core_clk``
+     - 380 ps in and out
+     - 572 ps
+   * - row counters
+     - ``ref_progress<n>`` out
+     - ``core_clk``
+     - 520 ps
+     - 432 ps
+   * - AHB-Lite
+     - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
+       ``hready`` in, ``hreadyout``, ``hresp``, ``hrdata``, ``irq`` out
+     - ``hclk``
+     - 1.2 ns in and out
+     - 1.3 ns
+   * - scan, chains 0 to 14
+     - ``scan_in[14:0]`` in, ``scan_out[14:0]`` out
+     - ``core_clk``
+     - 430 ps in and out
+     - 522 ps
+   * - scan, chain 15
+     - ``scan_in[15]`` in, ``scan_out[15]`` out
+     - ``hclk``
+     - 1.2 ns in and out
+     - 1.3 ns
+
+The resets have no budget. They are asynchronous at the pins, and inside the
+block each is bounded to one period of its own clock up to its synchronizer.
+The Liberty models still carry a setup arc on each reset pin (82.6 ps on
+``core_rst_n`` and -106.5 ps on ``hresetn`` at slow, r08), which a chip that
+releases its resets asynchronously need not meet.
+
+Liberty arcs
+^^^^^^^^^^^^
+
+The tables below give the Liberty figures of a few ports of each interface
+at 40 ps transition on the clock and data pins and 4 fF on outputs, the load
+of the constraints (every output allows at least 92.16 fF). They were read
+from the r08 models with ``scripts/liberty_arcs.tcl``, which prints every arc
+of the named ports at that operating point, for example::
+
+    tclsh scripts/liberty_arcs.tcl build/ilf/handoff/ilf_slow.lib \
+        'row0_data[0]' row7_valid core_clk
+
+The arcs count from the block's clock pin, so they contain the insertion
+delay. The tables take the chip's tree to lead the clock pin by the maximum
+insertion delay. An input then takes its setup arc plus that delay inside the
+block, and an output its clock-to-output less that delay. The margin is the
+period less the budget, less that inside share, and the setup uncertainty is
+still to come out of it.
+
+.. list-table:: Setup and late clock-to-output at slow, insertion delay 447.0 ps on core_clk and 166.9 ps on hclk (r08)
+   :header-rows: 1
+
+   * - Port
+     - Arc
+     - Liberty (ps)
+     - Inside share (ps)
+     - Period less budget (ps)
+     - Margin (ps)
+   * - ``row0_data[0]``
+     - setup
+     - -114.7
+     - 332.3
+     - 522
+     - 189.7
+   * - ``row7_valid``
+     - setup
+     - -27.3
+     - 419.7
+     - 522
+     - 102.3
+   * - ``row3_ready``
+     - clock to output
+     - 579.2
+     - 132.2
+     - 522
+     - 389.8
+   * - ``m_axis_tdata[0]``
+     - clock to output
+     - 570.7
+     - 123.7
+     - 572
+     - 448.3
+   * - ``m_axis_tvalid``
+     - clock to output
+     - 544.3
+     - 97.3
+     - 572
+     - 474.7
+   * - ``m_axis_tready``
+     - setup
+     - 82.8
+     - 529.8
+     - 572
+     - 42.2
+   * - ``ref_progress0[0]``
+     - clock to output
+     - 576.0
+     - 129.0
+     - 432
+     - 303.0
+   * - ``haddr[0]``
+     - setup
+     - 255.8
+     - 422.7
+     - 1300
+     - 877.3
+   * - ``hrdata[0]``
+     - clock to output
+     - 630.8
+     - 463.9
+     - 1300
+     - 836.1
+
+Hold is tightest at the fast corner. There an input's hold arc must stay
+under the lead, since the chip may launch from a flop on the same edge with no
+delay, and an output's early clock-to-output must exceed it. The 8 ps hold
+uncertainty is still to come out of the margin. At slow every margin below is
+larger.
+
+.. list-table:: Hold and early clock-to-output at fast, insertion delay 311.4 ps on core_clk and 111.7 ps on hclk (r08)
+   :header-rows: 1
+
+   * - Port
+     - Arc
+     - Liberty (ps)
+     - Margin (ps)
+   * - ``row0_data[0]``
+     - hold
+     - 160.3
+     - 151.1
+   * - ``row7_valid``
+     - hold
+     - 138.5
+     - 172.9
+   * - ``row3_ready``
+     - early clock to output
+     - 311.2
+     - -0.2
+   * - ``m_axis_tdata[0]``
+     - early clock to output
+     - 309.8
+     - -1.6
+   * - ``m_axis_tvalid``
+     - early clock to output
+     - 303.3
+     - -8.1
+   * - ``m_axis_tready``
+     - hold
+     - 155.2
+     - 156.2
+   * - ``ref_progress0[0]``
+     - early clock to output
+     - 318.9
+     - 7.5
+   * - ``haddr[0]``
+     - hold
+     - 14.5
+     - 97.2
+   * - ``hrdata[0]``
+     - early clock to output
+     - 206.6
+     - 94.9
+
+Lead of the chip's clock
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A lead of the full maximum insertion delay is too much on ``core_clk``. At fast
+the early clock-to-output of several outputs lies below it, by up to 37.7 ps
+(``ref_progress5[2]``), and four of the ports in the table above miss hold once
+the 8 ps uncertainty is taken out. The budgets count from the mean arrival at
+the port registers, which the models do not give. It lies earlier, since the
+layout's hold timing counts from it and passes. The chip's tree must therefore
+lead the block's clock pin by an amount within the range below, taken over
+every port arc of the r08 models at the operating point above. The least lead
+is the greatest hold arc plus 8 ps, and the greatest lead the least early
+clock-to-output less 8 ps. Setup at the rated periods allows a wider range at
+every corner, with the setup uncertainty taken out.
+
+.. list-table:: Lead of the chip's tree over the block's clock pin that meets hold at every port (r08)
+   :header-rows: 1
+
+   * - Clock and corner
+     - Least lead (ps)
+     - Greatest lead (ps)
+   * - ``core_clk`` slow
+     - 286.8 (``scan_in[9]``)
+     - 426.6 (``ref_progress3[10]``)
+   * - ``core_clk`` typical
+     - 210.8 (``scan_in[9]``)
+     - 324.0 (``ref_progress3[10]``)
+   * - ``core_clk`` fast
+     - 178.7 (``scan_in[13]``)
+     - 265.7 (``ref_progress5[2]``)
+   * - ``hclk`` slow
+     - 82.4 (``hwdata[4]``)
+     - 283.5 (``irq``)
+   * - ``hclk`` typical
+     - 71.7 (``hwdata[12]``)
+     - 203.2 (``irq``)
+   * - ``hclk`` fast
+     - 68.7 (``hwdata[12]``)
+     - 157.4 (``irq``)
+
+On ``hclk`` the maximum insertion delay lies within the range at every
+corner.
+
+Power
+-----
+
+The block has one supply, VDD and VSS at 0.7 V typical. Its supply pins are
+the M9 straps themselves, 13 for each net, 1.2 um wide at a pitch of 21.6 um,
+with VDD and VSS alternating every 10.8 um. The eight western straps of each
+net run the full height of the west leg and the upper arm, and the five over
+the upper arm east of the notch run only its height. Pin order, section
+Supplies, gives their positions. Below them lie M8 straps at a pitch of 5.4
+um, thin M5 straps at 10.8 um that pick up the rails, and the M1 and M2 rails.
+
+The chip must connect every strap. The IR drop below was computed with the
+supply held at each strap, so a grid that feeds only a few of them gives a
+larger drop. The abstract obstructs every layer over the L, so no chip wire
+may cross the block. The block draws about 367 mA at the 257.07 mW of the
+sustained 1080p workload (r08, estimate).
+
+.. list-table:: Static IR drop at TT, 0.7 V, on the sustained 1080p workload (r06, estimate)
+   :header-rows: 1
+
+   * - Net
+     - Drop in the block
+     - Limit
+     - Left for the chip's grid
+   * - VDD
+     - 1.49% (10.4 mV)
+     - 3% (21 mV)
+     - 1.51% (10.6 mV)
+   * - VSS
+     - 2.01% (14.1 mV)
+     - 3% (21 mV)
+     - 0.99% (6.9 mV)
+
+Where the chip holds the same 3% from its supply to the cells, its grid may
+drop at most the last column up to the straps.
+
+Scan
+----
+
+The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
+to 14 are clocked by ``core_clk`` and chain 15 by ``hclk``. In shift,
+``scan_en`` and ``test_mode`` are high and the tester drives both clocks at
+100 MHz in phase. In functional use both are low. ``test_mode`` also bypasses
+the reset synchronizers and forces every clock gate open.
+
+.. list-table:: Scan chains (r08)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - At ``scan_out``
+   * - 0, 2, 5, 7, 10, 12
+     - ``core_clk``
+     - 2,141
+     - inverted
+   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
+     - ``core_clk``
+     - 2,142
+     - as shifted in
+   * - 15
+     - ``hclk``
+     - 423
+     - inverted
+
+Every scan flop inverts, so a chain of odd length returns the stream inverted.
+The 32,547 flops take 2,142 shift cycles to load, 21.4 us at 100 MHz.
+``scan_chains.txt`` in the hand-off lists every flop in its chain. The shift
+check of Own checks, section Scan shift, passed on the r06 final netlist, whose
+chains have the same lengths.
+
+``scan_en`` is static in functional use and must be held at 0 there. The
+Liberty models time it for functional clocks, with a setup arc of 2847.2 ps on
+``core_clk`` and 968.3 ps on ``hclk`` at slow (r08). A functional timing of
+the chip would report the first as a violation unless ``scan_en`` is held by
+case analysis. ``test_mode`` has no arcs in the models, which hold it at 0.
+Shift timing is not in the hand-off. The sign-off run times shift mode at
+10 ns with 1.0 ns budgets on the scan ports. Its worst setup slack there was
++8.0025 ns at SS and its worst hold slack +9.6 ps at FF (r06).
