@@ -197,7 +197,10 @@ unnoticed. Each passes only when the tool stops with the expected message.
      - the pin-order script refuses the pin, which is not on its edge
 
 ``make port-order-check`` regenerates the pin-order tables from the final DEF
-and fails when they differ from the committed ones. ``make bench-reset-hazard``
+and fails when they differ from the committed ones. ``make lef-pins-check``
+compares every signal pin of the hand-off abstract with the final DEF, layer
+and rectangle, and ``make lef-pins-bad-case`` shows it refusing an abstract
+with ``irq`` moved 1 um. ``make bench-reset-hazard``
 (Testbench, Resets inside a transfer) belongs to the same group. CI runs all
 of them.
 

@@ -23,7 +23,8 @@ check:
 check-parts: check-function check-layout check-early check-routed check-equiv check-own check-bad-cases
 
 # make bench also runs the bench runs that do not fit the sign-off command's list.
-check-bad-cases: bench constraints-bad-case lanes-bad-case bench-reset-hazard port-order-check port-order-bad-case
+check-bad-cases: bench constraints-bad-case lanes-bad-case bench-reset-hazard port-order-check port-order-bad-case \
+                 lef-pins-check lef-pins-bad-case
 
 check-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_FUNCTION_JOBS) --only $(CHECK_FUNCTION) --out build/signoff/function

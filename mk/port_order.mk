@@ -34,3 +34,27 @@ port-order-bad-case: $(PORT_ORDER_INPUT)
 	@rm -f $(PORT_ORDER_BUILD)/moved_pin.def
 	@cat $(PORT_ORDER_BUILD)/moved_pin.log
 	@echo "bad case: port_order fails on a row pin moved onto the south edge, as it must"
+
+# ABSTRACT PINS
+# The hand-off abstract must have every signal pin where the final DEF has it.
+LEF_PINS_LEF ?= $(FLOW_BUILD)/handoff/ilf.lef
+LEF_PINS_INPUT := $(if $(wildcard $(LEF_PINS_LEF)),,$(LEF_PINS_LEF))
+
+.PHONY: lef-pins-check lef-pins-bad-case
+
+lef-pins-check: $(PORT_ORDER_INPUT) $(LEF_PINS_INPUT)
+	tclsh scripts/check_lef_pins.tcl $(PORT_ORDER_DEF) $(LEF_PINS_LEF)
+
+# A copy of the abstract gets the pin irq 1 um further east, and the check must refuse it.
+lef-pins-bad-case: $(PORT_ORDER_INPUT) $(LEF_PINS_INPUT)
+	@mkdir -p $(PORT_ORDER_BUILD)
+	@awk 'moving && $$1 == "RECT" { $$2 = $$2 + 1; $$4 = $$4 + 1; moving = 0 } \
+	      $$1 == "PIN" && $$2 == "irq" { moving = 1 } { print }' $(LEF_PINS_LEF) > $(PORT_ORDER_BUILD)/moved_pin.lef
+	@if tclsh scripts/check_lef_pins.tcl $(PORT_ORDER_DEF) $(PORT_ORDER_BUILD)/moved_pin.lef \
+	        > $(PORT_ORDER_BUILD)/moved_pin_lef.log 2>&1; then \
+	    echo "bad case: check_lef_pins passed an abstract with irq moved"; exit 1; fi
+	@grep -q 'irq (abstract' $(PORT_ORDER_BUILD)/moved_pin_lef.log || \
+	    { cat $(PORT_ORDER_BUILD)/moved_pin_lef.log; echo "bad case: check_lef_pins failed for another reason"; exit 1; }
+	@rm -f $(PORT_ORDER_BUILD)/moved_pin.lef
+	@cat $(PORT_ORDER_BUILD)/moved_pin_lef.log
+	@echo "bad case: check_lef_pins fails on an abstract with irq moved, as it must"
