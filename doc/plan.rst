@@ -575,7 +575,7 @@ Each side of the box is about 8.5% longer than the estimate's, because the
 netlist has 38% more cell area than the 11,000 um2 assumed. The settings hold
 it as ``frozen_outline``, so that later netlists keep it, and the floorplan
 check fails on any other box. After scan, the tree, repair and the ECO the routed
-layout has 125,921 cells at 0.709 utilization (run r06). The pin table below
+layout has 126,013 cells at 0.714 utilization (run r08). The pin table below
 was worked on the estimate's shorter edges, so the frozen edges have more
 tracks than it lists.
 
