@@ -11,8 +11,7 @@ writer.
 
 The contracts at the ports are fixed in Interface, and we cite its sections
 rather than repeat them. Figures name their run. They come from r08, the layout
-that the repository builds. The whole sign-off run on r08 has not reported yet,
-so the few figures that only that run gives are still r06's and are marked so.
+that the repository builds, and its whole sign-off run.
 
 Block and hand-off views
 ------------------------
@@ -89,7 +88,7 @@ and are estimates:
 
 - the paths through the SRAMs in the Liberty models,
 - the power of 257.07 mW on the sustained 1080p workload (r08), of which
-  192.7 mW were the SRAMs in r06,
+  192.8 mW are the SRAMs,
 - the static IR drop (see Power).
 
 No port arc passes through an SRAM. The core-clock ports are registered next
@@ -580,7 +579,7 @@ larger drop. The abstract obstructs every layer over the L, so no chip wire
 may cross the block. The block draws about 367 mA at the 257.07 mW of the
 sustained 1080p workload (r08, estimate).
 
-.. list-table:: Static IR drop at TT, 0.7 V, on the sustained 1080p workload (r06, estimate)
+.. list-table:: Static IR drop at TT, 0.7 V, on the sustained 1080p workload (r08, estimate)
    :header-rows: 1
 
    * - Net
@@ -588,13 +587,13 @@ sustained 1080p workload (r08, estimate).
      - Limit
      - Left for the chip's grid
    * - VDD
-     - 1.49% (10.4 mV)
+     - 1.53% (10.7 mV)
      - 3% (21 mV)
-     - 1.51% (10.6 mV)
+     - 1.47% (10.3 mV)
    * - VSS
-     - 2.01% (14.1 mV)
+     - 1.98% (13.9 mV)
      - 3% (21 mV)
-     - 0.99% (6.9 mV)
+     - 1.02% (7.1 mV)
 
 Where the chip holds the same 3% from its supply to the cells, its grid may
 drop at most the last column up to the straps.
@@ -631,8 +630,7 @@ the reset synchronizers and forces every clock gate open.
 Every scan flop inverts, so a chain of odd length returns the stream inverted.
 The 32,547 flops take 2,142 shift cycles to load, 21.4 us at 100 MHz.
 ``scan_chains.txt`` in the hand-off lists every flop in its chain. The shift
-check of Own checks, section Scan shift, passed on the r06 final netlist, whose
-chains have the same lengths.
+check of Own checks, section Scan shift, passed on the r08 final netlist.
 
 ``scan_en`` is static in functional use and must be held at 0 there. The
 Liberty models time it for functional clocks, with a setup arc of 2847.2 ps on
@@ -641,4 +639,4 @@ the chip would report the first as a violation unless ``scan_en`` is held by
 case analysis. ``test_mode`` has no arcs in the models, which hold it at 0.
 Shift timing is not in the hand-off. The sign-off run times shift mode at
 10 ns with 1.0 ns budgets on the scan ports. Its worst setup slack there was
-+8.0025 ns at SS and its worst hold slack +9.6 ps at FF (r06).
++8.337 ns at SS and its worst hold slack +8.8 ps at FF (r08).
