@@ -2,6 +2,7 @@
 # because a run empties the folder it writes to.
 
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 CHECK_FUNCTION ?= lock,design,bench,coverage,mutants
 CHECK_ROUTED ?= placement,macros,grid,routing,frozen,structure,crossings,slack,electrical
 
@@ -44,9 +45,10 @@ check-routed: $(BUILD)/final.def
 
 check-equiv: equiv-synth equiv-final equiv-bad-case
 
-# The whole run, on a layout built from this checkout, and then the project's own checks
+# The whole run, on a layout built from this checkout, and then the project's own checks.
+# A release run is make signoff SIGNOFF_ARGS=--release.
 signoff: gds handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)
 	$(MAKE) check-own
 
 # BAD CASES OF THE SOURCES
