@@ -8,8 +8,8 @@ Stations are plain registers that cut a bus into segments, and every segment
 must close in one ``core_clk`` cycle (952 ps). The handshake crossings between
 ``core_clk`` and ``hclk`` are the exception and carry no station. This note
 gives each bus with its stations and the reasons for them, then the measured
-segments. The figures come from the routed layout of run r08, the layout that
-the scripts build, whose units the placer puts by the plan (Design plan, Logic
+segments. The figures come from the routed layout of run r08, the layout of
+release 1.0, whose units the placer puts by the plan (Design plan, Logic
 placement).
 
 Buses and stations

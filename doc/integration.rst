@@ -11,7 +11,7 @@ writer.
 
 The contracts at the ports are fixed in Interface, and we cite its sections
 rather than repeat them. Figures name their run. They come from r08, the layout
-that the repository builds, and its whole sign-off run.
+of release 1.0, and the sign-off runs on it.
 
 Block and hand-off views
 ------------------------

@@ -107,7 +107,16 @@ of the RTL and scripts it was made from.
      - 0 gcells
      - 0
      - 126,013 cells, 20,759 um2 of cells, box 284.58 x 237.06 um
+   * - release 1.0, make signoff with the release bars from a clean clone
+     - 31fa963 (RTL e1d7087)
+     - whole build and release run, SIGNOFF PASS
+     - +89.7 (sign-off)
+     - 0
+     - +8.8 (sign-off, FF)
+     - 0 gcells
+     - 0
+     - the r08 layout again (final DEF 81e424b9)
 
 r05 and r06 are described in r05_signoff.rst, and the whole run on r06 in
-r06_signoff.rst. r07 and r08 are in r07_r08_placement_regions.rst, and the whole run on r08
-in r08_signoff.rst.
+r06_signoff.rst. r07 and r08 are in r07_r08_placement_regions.rst, the whole run on r08
+in r08_signoff.rst, and the release run in release_1_0.rst.
