@@ -12,6 +12,7 @@
     "rtl/luma_edge_filter.sv",
     "rtl/chroma_edge_filter.sv",
     "rtl/sao_lane.sv",
+    "rtl/group_collect.sv",
     "rtl/row_port.sv",
     "rtl/row_collect.sv",
     "rtl/scheduler.sv",

@@ -6,6 +6,8 @@ module deblock_h #(
   input  logic                  rst_n,
   input  logic                  test_mode,
   input  logic                  pipe_enable,
+  input  logic [1:0]            phase,
+  input  logic                  phase_advance,
 
   input  logic [12:0][66:0]     stage_tag,
   input  logic [237:0]          slot_header,
@@ -33,10 +35,12 @@ module deblock_h #(
 );
 
   // LANES
-  // Only the 16-lane pipeline is implemented, so any other value stops elaboration.
-  if (LANES != 16) begin : g_lanes_not_built
-    $fatal(1, "LANES = %0d is not implemented, only 16", LANES);
+  // A step takes PHASES cycles, and the kernels are shared across them. Other values are not built.
+  if (LANES != 16 && LANES != 8 && LANES != 4) begin : g_lanes_not_accepted
+    $fatal(1, "LANES = %0d is not accepted, use 4, 8 or 16", LANES);
   end
+
+  localparam int PHASES = 16 / LANES;
 
   typedef struct packed {
     logic [7:0]  slot_col;
@@ -66,6 +70,7 @@ module deblock_h #(
   } tag_t;
 
   logic pipe_clk;
+  logic kernel_clk;                             // pipe_clk, or every cycle that is not a stall
   tag_t tag3;
   tag_t tag4;
   tag_t tag9;
@@ -80,6 +85,17 @@ module deblock_h #(
     .test_enable(test_mode),
     .gated_clk(pipe_clk)
   );
+
+  if (PHASES == 1) begin : g_single_phase
+    assign kernel_clk = pipe_clk;
+  end else begin : g_phases
+    clock_gate u_stream_gate (
+      .clk(clk),
+      .enable(phase_advance || !rst_n),
+      .test_enable(test_mode),
+      .gated_clk(kernel_clk)
+    );
+  end
 
   // STRIP READ
   assign strip_read_enable = pipe_enable && tag3.busy && !tag3.header;
@@ -141,10 +157,17 @@ module deblock_h #(
   assign out_bypass = use_above_q ? bypass_top : strip_flags_q[0];
 
   // LUMA EDGE
+  // Below 16 lanes the kernel takes LUMA_LINES columns a cycle, group g of the segment in phase g.
+  localparam int LUMA_LINES = 4 / PHASES;
+
   logic [3:0][3:0][9:0] luma_p;
   logic [3:0][3:0][9:0] luma_q;
   logic [3:0][3:0][9:0] luma_p_out;
   logic [3:0][3:0][9:0] luma_q_out;
+  logic [LUMA_LINES-1:0][3:0][9:0] luma_p_group;
+  logic [LUMA_LINES-1:0][3:0][9:0] luma_q_group;
+  logic [LUMA_LINES-1:0][3:0][9:0] luma_p_group_out;
+  logic [LUMA_LINES-1:0][3:0][9:0] luma_q_group_out;
 
   for (genvar column = 0; column < 4; column++) begin : g_luma_lines
     for (genvar d = 0; d < 4; d++) begin : g_luma_taps
@@ -154,12 +177,15 @@ module deblock_h #(
   end
 
   luma_edge_filter #(
-    .STAGES(3)
+    .STAGES(3),
+    .PHASES(PHASES)
   ) u_luma (
-    .clk(pipe_clk),
+    .clk(kernel_clk),
     .advance(1'b1),
-    .p(luma_p),
-    .q(luma_q),
+    .p(luma_p_group),
+    .q(luma_q_group),
+    .segment_p({luma_p[3], luma_p[0]}),
+    .segment_q({luma_q[3], luma_q[0]}),
     .bs(bs_top),
     .qp(qp_top),
     .beta_offset_div2(slice_q[4:1]),
@@ -167,11 +193,42 @@ module deblock_h #(
     .bypass_p(bypass_top),
     .bypass_q(bypass),
     .enable(edge_on_q),
-    .p_out(luma_p_out),
-    .q_out(luma_q_out)
+    .p_out(luma_p_group_out),
+    .q_out(luma_q_group_out)
   );
 
+  if (PHASES == 1) begin : g_luma_step
+    assign luma_p_group = luma_p;
+    assign luma_q_group = luma_q;
+    assign luma_p_out = luma_p_group_out;
+    assign luma_q_out = luma_q_group_out;
+  end else begin : g_luma_stream
+    logic [PHASES-1:0][1:0][LUMA_LINES-1:0][3:0][9:0] collected;   // [group][q, p]
+
+    assign luma_p_group = luma_p[LUMA_LINES * phase +: LUMA_LINES];
+    assign luma_q_group = luma_q[LUMA_LINES * phase +: LUMA_LINES];
+
+    group_collect #(
+      .WIDTH(LUMA_LINES * 80),
+      .PHASES(PHASES),
+      .STAGES(3)
+    ) u_collect (
+      .clk(kernel_clk),
+      .group({luma_q_group_out, luma_p_group_out}),
+      .step(collected)
+    );
+
+    for (genvar g = 0; g < PHASES; g++) begin : g_group
+      assign luma_q_out[LUMA_LINES * g +: LUMA_LINES] = collected[g][1];
+      assign luma_p_out[LUMA_LINES * g +: LUMA_LINES] = collected[g][0];
+    end
+  end
+
   // CHROMA EDGE
+  // Below 16 lanes one kernel takes CHROMA_LINES of the four (component, column) pairs a cycle.
+  localparam int CHROMA_UNITS = PHASES == 1 ? 2 : 1;
+  localparam int CHROMA_LINES = PHASES == 1 ? 2 : 4 / PHASES;
+
   logic [1:0][1:0][9:0] chroma_p1;             // [component][column]
   logic [1:0][1:0][9:0] chroma_p0;
   logic [1:0][1:0][9:0] chroma_q0;
@@ -189,6 +246,13 @@ module deblock_h #(
   logic                 chroma_bypass_q_q;
   logic                 chroma_on_q;
   logic [2:0][3:0]      flag_q;                 // stages 6 to 8
+  logic [CHROMA_UNITS-1:0][CHROMA_LINES-1:0][9:0] chroma_p1_in;   // [kernel][column]
+  logic [CHROMA_UNITS-1:0][CHROMA_LINES-1:0][9:0] chroma_p0_in;
+  logic [CHROMA_UNITS-1:0][CHROMA_LINES-1:0][9:0] chroma_q0_in;
+  logic [CHROMA_UNITS-1:0][CHROMA_LINES-1:0][9:0] chroma_q1_in;
+  logic [CHROMA_UNITS-1:0][4:0]                   chroma_offset_in;
+  logic [CHROMA_UNITS-1:0][CHROMA_LINES-1:0][9:0] chroma_p0_result;
+  logic [CHROMA_UNITS-1:0][CHROMA_LINES-1:0][9:0] chroma_q0_result;
 
   for (genvar c = 0; c < 2; c++) begin : g_chroma_taps
     for (genvar column = 0; column < 2; column++) begin : g_chroma_columns
@@ -216,26 +280,72 @@ module deblock_h #(
     flag_q[2:1] <= flag_q[1:0];
   end
 
-  for (genvar c = 0; c < 2; c++) begin : g_chroma
+  for (genvar c = 0; c < CHROMA_UNITS; c++) begin : g_chroma
     chroma_edge_filter #(
-      .LINES(2),
+      .LINES(CHROMA_LINES),
       .STAGES(2)
     ) u_chroma (
-      .clk(pipe_clk),
+      .clk(kernel_clk),
       .advance(1'b1),
-      .p1(chroma_p1_q[0][c]),
-      .p0(chroma_p0_q[c]),
-      .q0(chroma_q0_q[c]),
-      .q1(chroma_q1_q[0][c]),
+      .p1(chroma_p1_in[c]),
+      .p0(chroma_p0_in[c]),
+      .q0(chroma_q0_in[c]),
+      .q1(chroma_q1_in[c]),
       .qp_luma_avg(chroma_qp_q),
-      .c_qp_offset(chroma_offset_q[c]),
+      .c_qp_offset(chroma_offset_in[c]),
       .tc_offset_div2(chroma_tc_offset_q),
       .bypass_p(chroma_bypass_p_q),
       .bypass_q(chroma_bypass_q_q),
       .enable(chroma_on_q),
-      .p0_out(chroma_p0_out[c]),
-      .q0_out(chroma_q0_out[c])
+      .p0_out(chroma_p0_result[c]),
+      .q0_out(chroma_q0_result[c])
     );
+  end
+
+  if (PHASES == 1) begin : g_chroma_step
+    assign chroma_p1_in = chroma_p1_q[0];
+    assign chroma_p0_in = chroma_p0_q;
+    assign chroma_q0_in = chroma_q0_q;
+    assign chroma_q1_in = chroma_q1_q[0];
+    assign chroma_offset_in = chroma_offset_q;
+    assign chroma_p0_out = chroma_p0_result;
+    assign chroma_q0_out = chroma_q0_result;
+  end else begin : g_chroma_stream
+    logic [3:0][9:0] p1_pairs;                  // pair 2 c + column
+    logic [3:0][9:0] p0_pairs;
+    logic [3:0][9:0] q0_pairs;
+    logic [3:0][9:0] q1_pairs;
+    logic [3:0][9:0] p0_out_pairs;
+    logic [3:0][9:0] q0_out_pairs;
+    logic [PHASES-1:0][1:0][CHROMA_LINES-1:0][9:0] collected;   // [group][q0, p0]
+
+    assign p1_pairs = chroma_p1_q[0];
+    assign p0_pairs = chroma_p0_q;
+    assign q0_pairs = chroma_q0_q;
+    assign q1_pairs = chroma_q1_q[0];
+    assign chroma_p1_in[0] = p1_pairs[CHROMA_LINES * phase +: CHROMA_LINES];
+    assign chroma_p0_in[0] = p0_pairs[CHROMA_LINES * phase +: CHROMA_LINES];
+    assign chroma_q0_in[0] = q0_pairs[CHROMA_LINES * phase +: CHROMA_LINES];
+    assign chroma_q1_in[0] = q1_pairs[CHROMA_LINES * phase +: CHROMA_LINES];
+    assign chroma_offset_in[0] = chroma_offset_q[PHASES == 2 ? phase[0] : phase[1]];
+
+    group_collect #(
+      .WIDTH(CHROMA_LINES * 20),
+      .PHASES(PHASES),
+      .STAGES(2)
+    ) u_collect (
+      .clk(kernel_clk),
+      .group({chroma_q0_result[0], chroma_p0_result[0]}),
+      .step(collected)
+    );
+
+    for (genvar g = 0; g < PHASES; g++) begin : g_group
+      assign q0_out_pairs[CHROMA_LINES * g +: CHROMA_LINES] = collected[g][1];
+      assign p0_out_pairs[CHROMA_LINES * g +: CHROMA_LINES] = collected[g][0];
+    end
+
+    assign chroma_p0_out = p0_out_pairs;
+    assign chroma_q0_out = q0_out_pairs;
   end
 
   // RESULT ASSEMBLY

@@ -34,6 +34,8 @@ module deblock_v #(
   // PIPELINE
   input  logic                  output_room,
   output logic                  pipe_enable,
+  output logic [1:0]            phase,
+  output logic                  phase_advance,
   output logic                  pipeline_idle,
   output logic [12:0][66:0]     stage_tag,
   output logic [237:0]          slot_header,
@@ -42,10 +44,13 @@ module deblock_v #(
 );
 
   // LANES
-  // Only the 16-lane pipeline is implemented, so any other value stops elaboration.
-  if (LANES != 16) begin : g_lanes_not_built
-    $fatal(1, "LANES = %0d is not implemented, only 16", LANES);
+  // A step takes PHASES cycles, and the kernels are shared across them. Other values are not built.
+  if (LANES != 16 && LANES != 8 && LANES != 4) begin : g_lanes_not_accepted
+    $fatal(1, "LANES = %0d is not accepted, use 4, 8 or 16", LANES);
   end
+
+  localparam int PHASES = 16 / LANES;
+  localparam int LAST_PHASE = PHASES - 1;
 
   typedef struct packed {
     logic [7:0]  slot_col;
@@ -87,8 +92,10 @@ module deblock_v #(
   localparam int MIN_ROW_STEPS = 8;
 
   logic       pipe_clk;
+  logic       kernel_clk;                       // pipe_clk, or every cycle that is not a stall
   logic       take_head;
   logic       issue_header;
+  logic       step_ready;
 
   clock_gate u_clock_gate (
     .clk(clk),
@@ -174,8 +181,37 @@ module deblock_v #(
   // ENABLE
   assign issue_header = !run_q && head_header;
   assign take_head = pipe_enable && (run_q ? takes_beat_q : head_header);
-  assign pipe_enable = rst_n && output_room &&
-                       (run_q ? (!takes_beat_q || head_valid) : (head_header || busy_any));
+  assign step_ready = rst_n && output_room &&
+                      (run_q ? (!takes_beat_q || head_valid) : (head_header || busy_any));
+
+  // PHASE
+  // Below 16 lanes the counter runs through the phases of a step and waits in the last one until the
+  // step can be taken. A stall is a cycle of the last phase without the step.
+  if (PHASES == 1) begin : g_single_phase
+    assign pipe_enable = step_ready;
+    assign phase = 2'd0;
+    assign phase_advance = pipe_enable;
+    assign kernel_clk = pipe_clk;
+  end else begin : g_phases
+    logic [1:0] phase_q;
+
+    clock_gate u_stream_gate (
+      .clk(clk),
+      .enable(phase_advance || !rst_n),
+      .test_enable(test_mode),
+      .gated_clk(kernel_clk)
+    );
+
+    always_ff @(posedge kernel_clk)
+      if (!rst_n)
+        phase_q <= 2'd0;
+      else
+        phase_q <= phase_q == 2'(LAST_PHASE) ? 2'd0 : phase_q + 2'd1;
+
+    assign pipe_enable = step_ready && phase_q == 2'(LAST_PHASE);
+    assign phase = phase_q;
+    assign phase_advance = phase_q != 2'(LAST_PHASE) || pipe_enable;
+  end
 
   // SLOT PARAMETERS
   logic [7:0]  head_row;
@@ -358,10 +394,17 @@ module deblock_v #(
   assign chroma_on = luma_on && tag0.x[1:0] == 2'd0 && bs_left == 2'd2;
 
   // LUMA EDGE
+  // Below 16 lanes the kernel takes LUMA_LINES lines a cycle, group g of the segment in phase g.
+  localparam int LUMA_LINES = 4 / PHASES;
+
   logic [3:0][3:0][9:0] luma_p;
   logic [3:0][3:0][9:0] luma_q;
   logic [3:0][3:0][9:0] luma_p_out;
   logic [3:0][3:0][9:0] luma_q_out;
+  logic [LUMA_LINES-1:0][3:0][9:0] luma_p_group;
+  logic [LUMA_LINES-1:0][3:0][9:0] luma_q_group;
+  logic [LUMA_LINES-1:0][3:0][9:0] luma_p_group_out;
+  logic [LUMA_LINES-1:0][3:0][9:0] luma_q_group_out;
 
   for (genvar line = 0; line < 4; line++) begin : g_luma_lines
     for (genvar d = 0; d < 4; d++) begin : g_luma_taps
@@ -371,12 +414,15 @@ module deblock_v #(
   end
 
   luma_edge_filter #(
-    .STAGES(3)
+    .STAGES(3),
+    .PHASES(PHASES)
   ) u_luma (
-    .clk(pipe_clk),
+    .clk(kernel_clk),
     .advance(1'b1),
-    .p(luma_p),
-    .q(luma_q),
+    .p(luma_p_group),
+    .q(luma_q_group),
+    .segment_p({luma_p[3], luma_p[0]}),
+    .segment_q({luma_q[3], luma_q[0]}),
     .bs(bs_left),
     .qp(qp_left),
     .beta_offset_div2(slot_header[21:18]),
@@ -384,12 +430,43 @@ module deblock_v #(
     .bypass_p(bypass_left),
     .bypass_q(bypass),
     .enable(luma_on),
-    .p_out(luma_p_out),
-    .q_out(luma_q_out)
+    .p_out(luma_p_group_out),
+    .q_out(luma_q_group_out)
   );
 
+  if (PHASES == 1) begin : g_luma_step
+    assign luma_p_group = luma_p;
+    assign luma_q_group = luma_q;
+    assign luma_p_out = luma_p_group_out;
+    assign luma_q_out = luma_q_group_out;
+  end else begin : g_luma_stream
+    logic [PHASES-1:0][1:0][LUMA_LINES-1:0][3:0][9:0] collected;   // [group][q, p]
+
+    assign luma_p_group = luma_p[LUMA_LINES * phase +: LUMA_LINES];
+    assign luma_q_group = luma_q[LUMA_LINES * phase +: LUMA_LINES];
+
+    group_collect #(
+      .WIDTH(LUMA_LINES * 80),
+      .PHASES(PHASES),
+      .STAGES(3)
+    ) u_collect (
+      .clk(kernel_clk),
+      .group({luma_q_group_out, luma_p_group_out}),
+      .step(collected)
+    );
+
+    for (genvar g = 0; g < PHASES; g++) begin : g_group
+      assign luma_q_out[LUMA_LINES * g +: LUMA_LINES] = collected[g][1];
+      assign luma_p_out[LUMA_LINES * g +: LUMA_LINES] = collected[g][0];
+    end
+  end
+
   // CHROMA EDGE
-  // The chroma kernels take one input register so that their results line up with luma.
+  // The chroma kernels take one input register so that their results line up with luma. Below 16
+  // lanes one kernel takes CHROMA_LINES of the four (component, line) pairs a cycle.
+  localparam int CHROMA_UNITS = PHASES == 1 ? 2 : 1;
+  localparam int CHROMA_LINES = PHASES == 1 ? 2 : 4 / PHASES;
+
   logic [1:0][1:0][9:0] chroma_p1;             // [component][line]
   logic [1:0][1:0][9:0] chroma_p0;
   logic [1:0][1:0][9:0] chroma_q0;
@@ -406,6 +483,13 @@ module deblock_v #(
   logic                 chroma_bypass_p_q;
   logic                 chroma_bypass_q_q;
   logic                 chroma_on_q;
+  logic [CHROMA_UNITS-1:0][CHROMA_LINES-1:0][9:0] chroma_p1_in;   // [kernel][line]
+  logic [CHROMA_UNITS-1:0][CHROMA_LINES-1:0][9:0] chroma_p0_in;
+  logic [CHROMA_UNITS-1:0][CHROMA_LINES-1:0][9:0] chroma_q0_in;
+  logic [CHROMA_UNITS-1:0][CHROMA_LINES-1:0][9:0] chroma_q1_in;
+  logic [CHROMA_UNITS-1:0][4:0]                   chroma_offset_in;
+  logic [CHROMA_UNITS-1:0][CHROMA_LINES-1:0][9:0] chroma_p0_result;
+  logic [CHROMA_UNITS-1:0][CHROMA_LINES-1:0][9:0] chroma_q0_result;
 
   for (genvar c = 0; c < 2; c++) begin : g_chroma_taps
     for (genvar line = 0; line < 2; line++) begin : g_chroma_lines
@@ -431,26 +515,72 @@ module deblock_v #(
     chroma_on_q <= chroma_on;
   end
 
-  for (genvar c = 0; c < 2; c++) begin : g_chroma
+  for (genvar c = 0; c < CHROMA_UNITS; c++) begin : g_chroma
     chroma_edge_filter #(
-      .LINES(2),
+      .LINES(CHROMA_LINES),
       .STAGES(2)
     ) u_chroma (
-      .clk(pipe_clk),
+      .clk(kernel_clk),
       .advance(1'b1),
-      .p1(chroma_p1_q[0][c]),
-      .p0(chroma_p0_q[c]),
-      .q0(chroma_q0_q[c]),
-      .q1(chroma_q1_q[0][c]),
+      .p1(chroma_p1_in[c]),
+      .p0(chroma_p0_in[c]),
+      .q0(chroma_q0_in[c]),
+      .q1(chroma_q1_in[c]),
       .qp_luma_avg(chroma_qp_q),
-      .c_qp_offset(chroma_offset_q[c]),
+      .c_qp_offset(chroma_offset_in[c]),
       .tc_offset_div2(chroma_tc_offset_q),
       .bypass_p(chroma_bypass_p_q),
       .bypass_q(chroma_bypass_q_q),
       .enable(chroma_on_q),
-      .p0_out(chroma_p0_out[c]),
-      .q0_out(chroma_q0_out[c])
+      .p0_out(chroma_p0_result[c]),
+      .q0_out(chroma_q0_result[c])
     );
+  end
+
+  if (PHASES == 1) begin : g_chroma_step
+    assign chroma_p1_in = chroma_p1_q[0];
+    assign chroma_p0_in = chroma_p0_q;
+    assign chroma_q0_in = chroma_q0_q;
+    assign chroma_q1_in = chroma_q1_q[0];
+    assign chroma_offset_in = chroma_offset_q;
+    assign chroma_p0_out = chroma_p0_result;
+    assign chroma_q0_out = chroma_q0_result;
+  end else begin : g_chroma_stream
+    logic [3:0][9:0] p1_pairs;                  // pair 2 c + line
+    logic [3:0][9:0] p0_pairs;
+    logic [3:0][9:0] q0_pairs;
+    logic [3:0][9:0] q1_pairs;
+    logic [3:0][9:0] p0_out_pairs;
+    logic [3:0][9:0] q0_out_pairs;
+    logic [PHASES-1:0][1:0][CHROMA_LINES-1:0][9:0] collected;   // [group][q0, p0]
+
+    assign p1_pairs = chroma_p1_q[0];
+    assign p0_pairs = chroma_p0_q;
+    assign q0_pairs = chroma_q0_q;
+    assign q1_pairs = chroma_q1_q[0];
+    assign chroma_p1_in[0] = p1_pairs[CHROMA_LINES * phase +: CHROMA_LINES];
+    assign chroma_p0_in[0] = p0_pairs[CHROMA_LINES * phase +: CHROMA_LINES];
+    assign chroma_q0_in[0] = q0_pairs[CHROMA_LINES * phase +: CHROMA_LINES];
+    assign chroma_q1_in[0] = q1_pairs[CHROMA_LINES * phase +: CHROMA_LINES];
+    assign chroma_offset_in[0] = chroma_offset_q[PHASES == 2 ? phase[0] : phase[1]];
+
+    group_collect #(
+      .WIDTH(CHROMA_LINES * 20),
+      .PHASES(PHASES),
+      .STAGES(2)
+    ) u_collect (
+      .clk(kernel_clk),
+      .group({chroma_q0_result[0], chroma_p0_result[0]}),
+      .step(collected)
+    );
+
+    for (genvar g = 0; g < PHASES; g++) begin : g_group
+      assign q0_out_pairs[CHROMA_LINES * g +: CHROMA_LINES] = collected[g][1];
+      assign p0_out_pairs[CHROMA_LINES * g +: CHROMA_LINES] = collected[g][0];
+    end
+
+    assign chroma_p0_out = p0_out_pairs;
+    assign chroma_q0_out = q0_out_pairs;
   end
 
   // RESULT ASSEMBLY

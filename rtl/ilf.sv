@@ -1,6 +1,10 @@
 // In-loop filter top level: row ports, scheduler, filter pipeline, register block and row counters.
+`ifndef ILF_LANES
+`define ILF_LANES 16
+`endif
+
 module ilf #(
-  parameter int LANES = 16
+  parameter int LANES = `ILF_LANES
 ) (
   // CLOCKS AND RESETS
   input  logic         core_clk,
@@ -80,9 +84,9 @@ module ilf #(
 );
 
   // LANES
-  // Only the 16-lane pipeline is implemented, so any other value stops elaboration.
-  if (LANES != 16) begin : g_lanes_not_built
-    $fatal(1, "LANES = %0d is not implemented, only 16", LANES);
+  // The pipeline is built for 4, 8 and 16 lanes, so any other value stops elaboration.
+  if (LANES != 16 && LANES != 8 && LANES != 4) begin : g_lanes_not_accepted
+    $fatal(1, "LANES = %0d is not accepted, use 4, 8 or 16", LANES);
   end
 
   // RESETS
@@ -208,6 +212,8 @@ module ilf #(
 
   // PIPELINE SIGNALS
   logic               pipe_enable;
+  logic [1:0]         pipe_phase;
+  logic               phase_advance;
   logic               pipeline_idle;
   logic               output_room;
   logic [12:0][66:0]  stage_tag;
@@ -381,6 +387,8 @@ module ilf #(
     .rerun_control     (rerun_control),
     .output_room       (output_room),
     .pipe_enable       (pipe_enable),
+    .phase             (pipe_phase),
+    .phase_advance     (phase_advance),
     .pipeline_idle     (pipeline_idle),
     .stage_tag         (stage_tag),
     .slot_header       (slot_header),
@@ -405,6 +413,8 @@ module ilf #(
     .rst_n              (core_reset_n),
     .test_mode          (test_mode),
     .pipe_enable        (pipe_enable),
+    .phase              (pipe_phase),
+    .phase_advance      (phase_advance),
     .stage_tag          (stage_tag),
     .slot_header        (slot_header),
     .vertical_block     (vertical_block),
@@ -424,11 +434,13 @@ module ilf #(
     .horizontal_control (horizontal_control)
   );
 
-  line_store u_line_store (
+  line_store #(.LANES(LANES)) u_line_store (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
     .test_mode        (test_mode),
     .pipe_enable      (pipe_enable),
+    .phase            (pipe_phase),
+    .phase_advance    (phase_advance),
     .stage_tag        (stage_tag),
     .horizontal_block (horizontal_block),
     .horizontal_next  (horizontal_next),
@@ -469,6 +481,8 @@ module ilf #(
     .rst_n             (core_reset_n),
     .test_mode         (test_mode),
     .pipe_enable       (pipe_enable),
+    .phase             (pipe_phase),
+    .phase_advance     (phase_advance),
     .cfg_width_blocks  (cfg_width_blocks),
     .cfg_height_blocks (cfg_height_blocks),
     .cfg_ctu_log2      (cfg_ctu_log2),

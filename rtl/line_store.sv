@@ -1,9 +1,13 @@
 // Picture-wide bottom block row, vertically filtered, and the deblocked line above it.
-module line_store (
+module line_store #(
+  parameter int LANES = 16
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  test_mode,
   input  logic                  pipe_enable,
+  input  logic [1:0]            phase,
+  input  logic                  phase_advance,
 
   input  logic [12:0][66:0]     stage_tag,
   input  logic [239:0]          horizontal_block,
@@ -45,15 +49,20 @@ module line_store (
     logic        busy;
   } tag_t;
 
+  // LANES
+  if (LANES != 16 && LANES != 8 && LANES != 4) begin : g_lanes_not_accepted
+    $fatal(1, "LANES = %0d is not accepted, use 4, 8 or 16", LANES);
+  end
+
+  localparam int PHASES = 16 / LANES;
+
   logic pipe_clk;
-  tag_t tag0;
   tag_t tag3;
   tag_t tag4;
   tag_t tag7;
   tag_t tag8;
   tag_t tag9;
 
-  assign tag0 = tag_t'(stage_tag[0]);
   assign tag3 = tag_t'(stage_tag[3]);
   assign tag4 = tag_t'(stage_tag[4]);
   assign tag7 = tag_t'(stage_tag[7]);
@@ -68,27 +77,83 @@ module line_store (
   );
 
   // BOTTOM ROW READ ADDRESS
-  // Input row 0 reads every window column and, in the header step, the deferred column.
-  logic [7:0] read_address_q;                   // stage 1
+  // Input row 0 reads every window column and, in the header step, the deferred column. Below 16 lanes
+  // the read is issued at stage ISSUE and moves on every cycle that is not a stall, so that it reaches
+  // above_q at stage 5 four cycles after its issue.
+  localparam int ISSUE = PHASES == 1 ? 1 : PHASES == 2 ? 3 : 4;
+
+  tag_t       issue_tag;
+  logic [7:0] read_address_q;                   // stage ISSUE
   logic [1:0] read_group_q;
   logic       read_valid_q;
-  logic [7:0] station_address_q;                // stage 2
+  logic [7:0] station_address_q;                // stage 2, below 16 lanes phase 1 of stage ISSUE
   logic [1:0] station_group_q;
   logic       station_valid_q;
+  logic       station_clk;
+  logic       station_valid_clk;
+  logic       data_clk;
+  logic       bank_advance;                     // the banks may take a read
+  logic [1:0] data_group;
+
+  assign issue_tag = tag_t'(stage_tag[ISSUE - 1]);
+
+  // Below 16 lanes the address station loads in phase 0 and keeps its valid for one cycle that is not a
+  // stall, in which the banks read. The data station loads in the cycle after the read, which is never a
+  // stall, and holds until the step edge at which above_q takes it.
+  if (PHASES == 1) begin : g_step_read
+    assign station_clk = pipe_clk;
+    assign station_valid_clk = pipe_clk;
+    assign data_clk = pipe_clk;
+    assign bank_advance = pipe_enable;
+    assign data_group = tag3.x[1:0];
+  end else begin : g_cycle_read
+    localparam logic [1:0] DATA_PHASE = 2'(2 % PHASES);
+
+    clock_gate u_station_gate (
+      .clk(clk),
+      .enable(phase == 2'd0 || !rst_n),
+      .test_enable(test_mode),
+      .gated_clk(station_clk)
+    );
+
+    clock_gate u_valid_gate (
+      .clk(clk),
+      .enable(phase_advance || !rst_n),
+      .test_enable(test_mode),
+      .gated_clk(station_valid_clk)
+    );
+
+    clock_gate u_data_gate (
+      .clk(clk),
+      .enable(phase == DATA_PHASE || !rst_n),
+      .test_enable(test_mode),
+      .gated_clk(data_clk)
+    );
+
+    assign bank_advance = phase_advance;
+    assign data_group = station_group_q;
+  end
 
   always_ff @(posedge pipe_clk) begin
-    read_address_q <= tag0.x[9:2];
-    read_group_q <= tag0.x[1:0];
+    read_address_q <= issue_tag.x[9:2];
+    read_group_q <= issue_tag.x[1:0];
+    if (!rst_n)
+      read_valid_q <= 1'b0;
+    else
+      read_valid_q <= ((issue_tag.header && !issue_tag.first_col) || (issue_tag.block && issue_tag.row_first)) &&
+                      !issue_tag.first_row;
+  end
+
+  always_ff @(posedge station_clk) begin
     station_address_q <= read_address_q;
     station_group_q <= read_group_q;
-    if (!rst_n) begin
-      read_valid_q <= 1'b0;
-      station_valid_q <= 1'b0;
-    end else begin
-      read_valid_q <= ((tag0.header && !tag0.first_col) || (tag0.block && tag0.row_first)) && !tag0.first_row;
-      station_valid_q <= read_valid_q;
-    end
   end
+
+  always_ff @(posedge station_valid_clk)
+    if (!rst_n)
+      station_valid_q <= 1'b0;
+    else
+      station_valid_q <= read_valid_q && phase == 2'd0;
 
   // DEBLOCKED-ABOVE READ ADDRESS
   // One read per word: the header step, then every column that starts a word.
@@ -209,8 +274,8 @@ module line_store (
     end
   end
 
-  assign luma_read = pipe_enable ? luma_reserved : '0;
-  assign chroma_read = pipe_enable ? chroma_reserved : '0;
+  assign luma_read = bank_advance ? luma_reserved : '0;
+  assign chroma_read = bank_advance ? chroma_reserved : '0;
   assign above_read = pipe_enable && above_station_valid_q;
   assign luma_issue = luma_pending_q & ~luma_reserved;
   assign chroma_issue = chroma_pending_q & ~chroma_reserved;
@@ -380,10 +445,10 @@ module line_store (
   logic [159:0] luma_station_q;                 // stage 4
   logic [79:0]  chroma_station_q;
 
-  always_ff @(posedge pipe_clk) begin
-    luma_station_q <= luma_held[tag3.x[1:0]];
-    chroma_station_q <= tag3.x[0] ? {chroma_held[tag3.x[1]][159:120], chroma_held[tag3.x[1]][79:40]}
-                                  : {chroma_held[tag3.x[1]][119:80], chroma_held[tag3.x[1]][39:0]};
+  always_ff @(posedge data_clk) begin
+    luma_station_q <= luma_held[data_group];
+    chroma_station_q <= data_group[0] ? {chroma_held[data_group[1]][159:120], chroma_held[data_group[1]][79:40]}
+                                      : {chroma_held[data_group[1]][119:80], chroma_held[data_group[1]][39:0]};
   end
 
   assign above_luma = luma_station_q;

@@ -1,11 +1,17 @@
-// Luma deblocking of one four-line edge segment at 10 bits (HEVC clause 8.7.2.5).
+// Luma deblocking of a four-line edge segment at 10 bits, whole or a group of lines a cycle (HEVC clause 8.7.2.5).
 module luma_edge_filter #(
-  parameter int STAGES = 3                      // internal register stages, 0 to 3
+  parameter int STAGES = 3,                     // internal register stages, 0 to 3
+  parameter int PHASES = 1,                     // cycles that share the kernel, 1, 2 or 4
+  localparam int LINES = 4 / PHASES             // lines taken a cycle
 ) (
   input  logic                      clk,
   input  logic                      advance,    // moves every internal stage
-  input  logic [3:0][3:0][9:0]      p,          // [line][distance from the edge]
-  input  logic [3:0][3:0][9:0]      q,
+  input  logic [LINES-1:0][3:0][9:0] p,         // [line][distance from the edge]
+  input  logic [LINES-1:0][3:0][9:0] q,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0][3:0][9:0]      segment_p = '0,  // lines 0 and 3 of the whole segment, read when PHASES > 1
+  input  logic [1:0][3:0][9:0]      segment_q = '0,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]                bs,
   input  logic signed [6:0]         qp,
   input  logic signed [3:0]         beta_offset_div2,
@@ -13,8 +19,8 @@ module luma_edge_filter #(
   input  logic                      bypass_p,
   input  logic                      bypass_q,
   input  logic                      enable,
-  output logic [3:0][3:0][9:0]      p_out,
-  output logic [3:0][3:0][9:0]      q_out
+  output logic [LINES-1:0][3:0][9:0] p_out,
+  output logic [LINES-1:0][3:0][9:0] q_out
 );
 
   // STAGE PLACEMENT
@@ -24,7 +30,7 @@ module luma_edge_filter #(
   localparam bit CUT_DECISION = STAGES == 1 || STAGES == 3;
   localparam bit CUT_SUM      = STAGES >= 2;
 
-  typedef logic [3:0][3:0][9:0] segment_t;
+  typedef logic [LINES-1:0][3:0][9:0] segment_t;
 
   typedef struct packed {
     logic signed [10:0] delta;                  // weak offset before clipping
@@ -52,7 +58,7 @@ module luma_edge_filter #(
     logic [1:0][10:0]          dq;
     logic [1:0][10:0]          flatness;
     logic [1:0][8:0]           step;            // |p0 - q0| / 2
-    line_analysis_t [3:0]      lines;
+    line_analysis_t [LINES-1:0] lines;
   } analysis_t;
 
   typedef struct packed {
@@ -73,14 +79,14 @@ module luma_edge_filter #(
     segment_t                  p;
     segment_t                  q;
     logic [4:0]                tc_prime;
-    line_decision_t [3:0]      lines;
+    line_decision_t [LINES-1:0] lines;
   } decision_t;
 
   typedef struct packed {
     segment_t                  p;
     segment_t                  q;
-    logic [3:0][8:0]           p1_offset;
-    logic [3:0][8:0]           q1_offset;
+    logic [LINES-1:0][8:0]     p1_offset;
+    logic [LINES-1:0][8:0]     q1_offset;
   } sum_t;
 
   // TABLES
@@ -204,7 +210,7 @@ module luma_edge_filter #(
   assign analysis_d.tc_prime = tc_lookup;
   assign analysis_d.tc_five = 7'(tc_lookup) * 7'd5;
 
-  for (genvar line = 0; line < 4; line++) begin : g_analysis
+  for (genvar line = 0; line < LINES; line++) begin : g_analysis
     logic signed [15:0] p0;
     logic signed [15:0] p1;
     logic signed [15:0] p2;
@@ -237,13 +243,43 @@ module luma_edge_filter #(
     assign analysis_d.lines[line].q2_strong = 11'(((q3 <<< 1) - 16'sd5 * q2 + q1 + q0 + p0 + 16'sd4) >>> 3);
 
     // decision terms of lines 0 and 3
-    if (line == 0 || line == 3) begin : g_decision_line
+    if (PHASES == 1 && (line == 0 || line == 3)) begin : g_decision_line
       localparam int SLOT = line == 0 ? 0 : 1;
 
       assign analysis_d.dp[SLOT] = magnitude(p2 - (p1 <<< 1) + p0);
       assign analysis_d.dq[SLOT] = magnitude(q2 - (q1 <<< 1) + q0);
       assign analysis_d.flatness[SLOT] = magnitude(p3 - p0) + magnitude(q0 - q3);
       assign analysis_d.step[SLOT] = 9'(magnitude(p0 - q0) >> 1);
+    end
+  end
+
+  // SEGMENT DECISION TERMS
+  // A shared kernel takes a group of lines a cycle, so the terms of lines 0 and 3 come from the whole
+  // segment, which the caller holds for the step.
+  if (PHASES > 1) begin : g_segment
+    for (genvar slot = 0; slot < 2; slot++) begin : g_segment_line
+      logic signed [15:0] p0;
+      logic signed [15:0] p1;
+      logic signed [15:0] p2;
+      logic signed [15:0] p3;
+      logic signed [15:0] q0;
+      logic signed [15:0] q1;
+      logic signed [15:0] q2;
+      logic signed [15:0] q3;
+
+      assign p0 = 16'(segment_p[slot][0]);
+      assign p1 = 16'(segment_p[slot][1]);
+      assign p2 = 16'(segment_p[slot][2]);
+      assign p3 = 16'(segment_p[slot][3]);
+      assign q0 = 16'(segment_q[slot][0]);
+      assign q1 = 16'(segment_q[slot][1]);
+      assign q2 = 16'(segment_q[slot][2]);
+      assign q3 = 16'(segment_q[slot][3]);
+
+      assign analysis_d.dp[slot] = magnitude(p2 - (p1 <<< 1) + p0);
+      assign analysis_d.dq[slot] = magnitude(q2 - (q1 <<< 1) + q0);
+      assign analysis_d.flatness[slot] = magnitude(p3 - p0) + magnitude(q0 - q3);
+      assign analysis_d.step[slot] = 9'(magnitude(p0 - q0) >> 1);
     end
   end
 
@@ -292,7 +328,7 @@ module luma_edge_filter #(
   assign decision_d.q = analysis_q.q;
   assign decision_d.tc_prime = tc_prime;
 
-  for (genvar line = 0; line < 4; line++) begin : g_decision
+  for (genvar line = 0; line < LINES; line++) begin : g_decision
     line_analysis_t    terms;
     logic              weak_on;
     logic              p_strong;
@@ -334,7 +370,7 @@ module luma_edge_filter #(
   sum_t sum_d;
   sum_t sum_q;
 
-  for (genvar line = 0; line < 4; line++) begin : g_sum
+  for (genvar line = 0; line < LINES; line++) begin : g_sum
     line_decision_t     choice;
     logic signed [10:0] p_step;
     logic signed [10:0] q_step;
@@ -366,7 +402,7 @@ module luma_edge_filter #(
   end
 
   // STEP 4: SECOND SUM
-  for (genvar line = 0; line < 4; line++) begin : g_out
+  for (genvar line = 0; line < LINES; line++) begin : g_out
     assign p_out[line][0] = sum_q.p[line][0];
     assign p_out[line][1] = clip_sample(12'(sum_q.p[line][1]) + 12'(signed'(sum_q.p1_offset[line])));
     assign p_out[line][2] = sum_q.p[line][2];

@@ -6,6 +6,8 @@ module sao #(
   input  logic                  rst_n,
   input  logic                  test_mode,
   input  logic                  pipe_enable,
+  input  logic [1:0]            phase,
+  input  logic                  phase_advance,
 
   input  logic [10:0]           cfg_width_blocks,
   input  logic [10:0]           cfg_height_blocks,
@@ -28,10 +30,12 @@ module sao #(
 );
 
   // LANES
-  // Only the 16-lane pipeline is implemented, so any other value stops elaboration.
-  if (LANES != 16) begin : g_lanes_not_built
-    $fatal(1, "LANES = %0d is not implemented, only 16", LANES);
+  // A step takes PHASES cycles, and the lanes are shared across them. Other values are not built.
+  if (LANES != 16 && LANES != 8 && LANES != 4) begin : g_lanes_not_accepted
+    $fatal(1, "LANES = %0d is not accepted, use 4, 8 or 16", LANES);
   end
+
+  localparam int PHASES = 16 / LANES;
 
   typedef struct packed {
     logic [7:0]  slot_col;
@@ -63,6 +67,7 @@ module sao #(
   localparam int LINE_ENTRIES = 18;
 
   logic pipe_clk;
+  logic kernel_clk;                             // pipe_clk, or every cycle that is not a stall
   tag_t tag9;
 
   assign tag9 = tag_t'(stage_tag[9]);
@@ -73,6 +78,17 @@ module sao #(
     .test_enable(test_mode),
     .gated_clk(pipe_clk)
   );
+
+  if (PHASES == 1) begin : g_single_phase
+    assign kernel_clk = pipe_clk;
+  end else begin : g_phases
+    clock_gate u_stream_gate (
+      .clk(clk),
+      .enable(phase_advance || !rst_n),
+      .test_enable(test_mode),
+      .gated_clk(kernel_clk)
+    );
+  end
 
   // LINES, COLUMNS AND SAMPLES
   // A line or a column is luma 4 samples, Cb 2, Cr 2. A sample triple is luma, Cb, Cr.
@@ -347,17 +363,28 @@ module sao #(
     block_step = position < 0 ? -1 : position >= size ? 1 : 0;
   endfunction
 
-  logic [15:0][9:0]     luma_result;
-  logic [1:0][3:0][9:0] chroma_result;
+  // Below 16 lanes lane s takes sample PHASES * s + g in phase g. The samples of a lane share a plane
+  // and a group of four, so the type, class and offset registers serve every phase.
+  localparam int LANE_COUNT = 24 / PHASES;
 
-  for (genvar s = 0; s < 24; s++) begin : g_lane
-    localparam int PLANE = s < 16 ? 0 : s < 20 ? 1 : 2;
+  logic [15:0][9:0]             luma_result;
+  logic [1:0][3:0][9:0]         chroma_result;
+  logic [LANE_COUNT-1:0][9:0]   lane_result;
+  logic [1:0]                   sample_phase;
+
+  assign sample_phase = PHASES == 1 ? 2'd0 : phase;
+
+  for (genvar s = 0; s < LANE_COUNT; s++) begin : g_lane
+    localparam int FIRST = PHASES * s;          // sample of phase 0
+    localparam int PLANE = FIRST < 16 ? 0 : FIRST < 20 ? 1 : 2;
     localparam int SIZE = PLANE == 0 ? 4 : 2;
-    localparam int INDEX = PLANE == 0 ? s : s < 20 ? s - 16 : s - 20;
-    localparam int SX = INDEX % SIZE;
-    localparam int SY = INDEX / SIZE;
-    localparam int GROUP = s / 4;
+    localparam int INDEX = PLANE == 0 ? FIRST : FIRST < 20 ? FIRST - 16 : FIRST - 20;
+    localparam int GROUP = FIRST / 4;
 
+    logic [PHASES-1:0][3:0][9:0] phase_a;      // [phase][class]
+    logic [PHASES-1:0][3:0][9:0] phase_b;
+    logic [PHASES-1:0][3:0]      phase_usable;
+    logic [PHASES-1:0][9:0]      phase_center;
     logic [3:0][9:0] neighbor_a;
     logic [3:0][9:0] neighbor_b;
     logic [3:0]      pair_usable;
@@ -376,29 +403,39 @@ module sao #(
       class_b_q <= 4'b0001 << selected[PLANE][3:2];
     end
 
-    for (genvar k = 0; k < 4; k++) begin : g_class
-      localparam int AX = SX + class_dx(k, 0);
-      localparam int AY = SY + class_dy(k, 0);
-      localparam int BX = SX + class_dx(k, 1);
-      localparam int BY = SY + class_dy(k, 1);
+    for (genvar g = 0; g < PHASES; g++) begin : g_phase
+      localparam int SX = (INDEX + g) % SIZE;
+      localparam int SY = (INDEX + g) / SIZE;
 
-      if (PLANE == 0) begin : g_luma
-        assign neighbor_a[k] = luma_window[AY + 1][AX + 1];
-        assign neighbor_b[k] = luma_window[BY + 1][BX + 1];
-      end else begin : g_chroma
-        assign neighbor_a[k] = chroma_window[PLANE - 1][AY + 1][AX + 1];
-        assign neighbor_b[k] = chroma_window[PLANE - 1][BY + 1][BX + 1];
+      for (genvar k = 0; k < 4; k++) begin : g_class
+        localparam int AX = SX + class_dx(k, 0);
+        localparam int AY = SY + class_dy(k, 0);
+        localparam int BX = SX + class_dx(k, 1);
+        localparam int BY = SY + class_dy(k, 1);
+
+        if (PLANE == 0) begin : g_luma
+          assign phase_a[g][k] = luma_window[AY + 1][AX + 1];
+          assign phase_b[g][k] = luma_window[BY + 1][BX + 1];
+        end else begin : g_chroma
+          assign phase_a[g][k] = chroma_window[PLANE - 1][AY + 1][AX + 1];
+          assign phase_b[g][k] = chroma_window[PLANE - 1][BY + 1][BX + 1];
+        end
+
+        assign phase_usable[g][k] = usable[block_step(AY, SIZE) + 1][block_step(AX, SIZE) + 1] &&
+                                    usable[block_step(BY, SIZE) + 1][block_step(BX, SIZE) + 1];
       end
 
-      assign pair_usable[k] = usable[block_step(AY, SIZE) + 1][block_step(AX, SIZE) + 1] &&
-                              usable[block_step(BY, SIZE) + 1][block_step(BX, SIZE) + 1];
+      if (PLANE == 0) begin : g_luma_center
+        assign phase_center[g] = luma_window[SY + 1][SX + 1];
+      end else begin : g_chroma_center
+        assign phase_center[g] = chroma_window[PLANE - 1][SY + 1][SX + 1];
+      end
     end
 
-    if (PLANE == 0) begin : g_luma_center
-      assign center = luma_window[SY + 1][SX + 1];
-    end else begin : g_chroma_center
-      assign center = chroma_window[PLANE - 1][SY + 1][SX + 1];
-    end
+    assign neighbor_a = phase_a[sample_phase];
+    assign neighbor_b = phase_b[sample_phase];
+    assign pair_usable = phase_usable[sample_phase];
+    assign center = phase_center[sample_phase];
 
     always_comb begin
       chosen_a = '0;
@@ -414,7 +451,7 @@ module sao #(
     sao_lane #(
       .STAGES(1)
     ) u_lane (
-      .clk(pipe_clk),
+      .clk(kernel_clk),
       .advance(1'b1),
       .center(center),
       .neighbor_a(chosen_a),
@@ -426,11 +463,33 @@ module sao #(
       .result(result)
     );
 
-    if (PLANE == 0) begin : g_luma_result
-      assign luma_result[INDEX] = result;
-    end else begin : g_chroma_result
-      assign chroma_result[PLANE - 1][INDEX] = result;
+    assign lane_result[s] = result;
+  end
+
+  // Below 16 lanes the lanes give one group of samples a cycle, gathered for the output register.
+  if (PHASES == 1) begin : g_result_step
+    assign {chroma_result, luma_result} = lane_result;
+  end else begin : g_result_stream
+    logic [PHASES-1:0][LANE_COUNT-1:0][9:0] collected;   // [phase][lane]
+    logic [23:0][9:0]                       samples;
+
+    group_collect #(
+      .WIDTH(LANE_COUNT * 10),
+      .PHASES(PHASES),
+      .STAGES(1)
+    ) u_collect (
+      .clk(kernel_clk),
+      .group(lane_result),
+      .step(collected)
+    );
+
+    for (genvar g = 0; g < PHASES; g++) begin : g_group
+      for (genvar s = 0; s < LANE_COUNT; s++) begin : g_sample
+        assign samples[PHASES * s + g] = collected[g][s];
+      end
     end
+
+    assign {chroma_result, luma_result} = samples;
   end
 
   // OUTPUT REGISTER
