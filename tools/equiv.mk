@@ -1,9 +1,8 @@
-FLOW_BUILD ?= build/ilf
+# FLOW_BUILD, RTL_FILES and RTL_DEFINES are the level's, from the top Makefile.
 EQUIV_DIR ?= $(FLOW_BUILD)/equiv
 EQUIV_WALL ?= 1200
 EQUIV_THREADS ?= 4
 EQUIV_FINAL_STAGE ?= final
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv 2>/dev/null)
 
 # The RTL ties the scan outputs low and the layout stitches the chains to them, so they are
 # left out of both designs, and scan_en is held low to keep the flops on their data inputs.
@@ -21,8 +20,9 @@ equiv-placed: $(EQUIV_DIR)/placed.pass
 equiv-final: $(EQUIV_DIR)/final.pass
 
 # REFERENCE
-$(EQUIV_DIR)/ref/ref.v: $(RTL_FILES) tools/equiv.py
-	$(EQUIV_TOOL) ref $(@D) $(RTL_FILES)
+# The reference is read with the level's defines, as synthesis reads the RTL.
+$(EQUIV_DIR)/ref/ref.v: $(RTL_FILES) $(FLOW_BUILD)/defines.txt tools/equiv.py
+	$(EQUIV_TOOL) ref $(addprefix --define ,$(RTL_DEFINES)) $(@D) $(RTL_FILES)
 
 # NETLISTS FROM THE LAYOUT
 $(EQUIV_DIR)/placed.v: $(FLOW_BUILD)/8_detail_place.odb flow/netlist.tcl

@@ -33,6 +33,8 @@ def write_reference(args):
         command += ["--lib", path]
     for port in args.remove_port:
         command += ["--remove-port", port]
+    for define in args.define:
+        command += ["-D", define]
     with open(os.path.join(args.out, "ref.log"), "w") as log:
         status = subprocess.run(command + args.sources, stdout=log, stderr=subprocess.STDOUT).returncode
     if status:
@@ -126,6 +128,7 @@ parser.add_argument("--remove-port", action="append", default=[])
 commands = parser.add_subparsers(dest="command", required=True)
 
 reference = commands.add_parser("ref")
+reference.add_argument("--define", action="append", default=[], metavar="NAME=VALUE")
 reference.add_argument("out")
 reference.add_argument("sources", nargs="+")
 reference.set_defaults(run=write_reference)

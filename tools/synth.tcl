@@ -53,7 +53,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-read_rtl -top ilf {*}$sources
+# The level's defines, such as ILF_LANES=8, come as NAME=VALUE words.
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top ilf {*}$defines {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # The reset synchronizers' test bypass gates stay as instantiated, so that the raw

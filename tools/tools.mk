@@ -8,10 +8,11 @@ PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 SIM = poppy sim
 EQUIV = eqcheck --config
 
-# $(call synthesize,OUT_DIR,SDC,SOURCES)
+# $(call synthesize,OUT_DIR,SDC,SOURCES,DEFINES)
 # gatesyn reports an SDC line that it cannot run as warning SDC-002 and goes on, so such a
 # line fails the step here: the constraints stop on purpose where sign-off's helper is missing.
-synthesize = $(SYNTH) $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }; \
+# DEFINES (NAME=VALUE words) reach read_rtl through RTL_DEFINES.
+synthesize = RTL_DEFINES='$(4)' $(SYNTH) $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }; \
 	if grep -q 'SDC-002' $(1)/synth.log; then grep 'SDC-002' $(1)/synth.log | head -5; \
 	echo "synthesis: a constraint line did not run"; exit 1; fi
 
