@@ -1,9 +1,12 @@
-source flow/settings.tcl
-
-set build_dir build/ilf
-if {[info exists ::env(FLOW_BUILD)]} {
-    set build_dir $::env(FLOW_BUILD)
+# LEVEL
+# The make targets name the level's settings and build folder.
+foreach name {FLOW_SETTINGS FLOW_BUILD} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "$name is not set: run the layout scripts through make, or set it for the level"
+    }
 }
+source $::env(FLOW_SETTINGS)
+set build_dir $::env(FLOW_BUILD)
 file mkdir $build_dir/reports
 
 proc read_views {with_lef} {

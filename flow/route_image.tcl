@@ -1,8 +1,4 @@
-source flow/settings.tcl
-set build_dir build/ilf
-if {[info exists ::env(FLOW_BUILD)]} {
-    set build_dir $::env(FLOW_BUILD)
-}
+source flow/platform.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_flavours {

@@ -1,5 +1,6 @@
 # CI entry point and sign-off runs. Each partial run gets its own folder,
-# because a run empties the folder it writes to.
+# because a run empties the folder it writes to. The folders of levels other than ilf
+# carry the level's name.
 
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
@@ -16,7 +17,7 @@ CHECK_EARLY_JOBS ?= 3
 CHECK_ROUTED_JOBS ?= 8
 
 .PHONY: check check-parts check-function check-layout check-early check-routed check-equiv check-own \
-        check-bad-cases signoff constraints-bad-case lanes-bad-case
+        check-bad-cases signoff signoff-run signoff-l8 signoff-build constraints-bad-case lanes-bad-case
 
 check:
 	$(MAKE) -j $(CHECK_PARTS) --output-sync=target --no-print-directory check-parts
@@ -25,31 +26,44 @@ check-parts: check-function check-layout check-early check-routed check-equiv ch
 
 # make bench also runs the bench runs that do not fit the sign-off command's list.
 check-bad-cases: bench constraints-bad-case lanes-bad-case bench-reset-hazard port-order-check port-order-bad-case \
-                 lef-pins-check lef-pins-bad-case
+                 port-order-same port-order-same-bad-case lef-pins-check lef-pins-bad-case
 
 check-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_FUNCTION_JOBS) --only $(CHECK_FUNCTION) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_FUNCTION_JOBS) --only $(CHECK_FUNCTION) --out build/signoff/function$(LEVEL_SUFFIX)
 
 # The flow at full size through detailed routing, the ECO, the GDS and the hand-off views
 check-layout: gds handoff
 
-check-early: $(BUILD)/placed.def
-	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_EARLY_JOBS) --early $(BUILD)/placed.def --out build/signoff/early
+check-early: $(FLOW_BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_EARLY_JOBS) --early $(FLOW_BUILD)/placed.def --out build/signoff/early$(LEVEL_SUFFIX)
 
 # Illegal macros, unconnected supplies, unrouted nets, router DRC, crossings and slack on the
 # routed layout. Unconstrained endpoints and constraints that match nothing are found by the
 # early run on the placed DEF, with the same constraints: on the routed netlist that audit
 # takes about two hours. Misses listed in signoff/pending leave a run open, others fail it.
-check-routed: $(BUILD)/final.def
-	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_ROUTED_JOBS) --only $(CHECK_ROUTED) --out build/signoff/routed
+check-routed: signoff-build $(FLOW_BUILD)/final.def
+	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_ROUTED_JOBS) --only $(CHECK_ROUTED) --out build/signoff/routed$(LEVEL_SUFFIX)
 
 check-equiv: equiv-synth equiv-final equiv-bad-case
 
 # The whole run, on a layout built from this checkout, and then the project's own checks.
 # A release run is make signoff SIGNOFF_ARGS=--release.
-signoff: gds handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)
+signoff: signoff-run
 	$(MAKE) check-own
+
+signoff-run: signoff-build gds handoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(LEVEL)
+
+# The 8-lane level, through the whole flow and the whole run. FLOW_BUILD is named, because this
+# make exports the build folder of its own level.
+signoff-l8:
+	$(MAKE) LEVEL=ilf_l8 FLOW_BUILD=build/ilf_l8 signoff-run
+
+# The configurations read the layout from build/LEVEL, so a run on a build elsewhere would
+# judge another layout. This stops before the flow starts.
+signoff-build:
+	@test "$(FLOW_BUILD)" = build/$(LEVEL) || \
+	    { echo "$(SIGNOFF_CONFIG) reads build/$(LEVEL), not FLOW_BUILD=$(FLOW_BUILD)"; exit 1; }
 
 # BAD CASES OF THE SOURCES
 # Without sign-off's SDC helper the port budgets would count from the clock's edge, so the
@@ -59,7 +73,7 @@ BAD_HELPER := /nonexistent/sdc.tcl
 constraints-bad-case:
 	@rm -rf build/constraints_bad
 	@mkdir -p build/constraints_bad
-	@if ( export SDC_HELPER=$(BAD_HELPER); $(call synthesize,build/constraints_bad,$(SDC),$(RTL_FILES)) ) \
+	@if ( export SDC_HELPER=$(BAD_HELPER); $(call synthesize,build/constraints_bad,$(SDC),$(RTL_FILES),$(RTL_DEFINES)) ) \
 		> build/constraints_bad/synthesis.out 2>&1; then \
 		echo "bad case: synthesis ran without the SDC helper"; exit 1; fi
 	@grep -q 'helper $(BAD_HELPER) is missing' build/constraints_bad/synth.log || \
@@ -72,14 +86,19 @@ constraints-bad-case:
 		{ echo "bad case: the timer failed for another reason"; tail -5 build/constraints_bad/timer.log; exit 1; }
 	@echo "bad case: the timer stops without the SDC helper, as it must"
 
-# Only the 16-lane pipeline is built, so elaboration at 8 or 4 lanes must stop with its message.
+# LANES is 16, 8 or 4. The accepted values must elaborate through the define that the levels use,
+# and values between or beyond them must stop elaboration with the message that names 4, 8 and 16.
 lanes-bad-case:
 	@mkdir -p build/lanes_bad
-	@for lanes in 8 4; do \
+	@for lanes in 16 8 4 12 2; do \
 		log=build/lanes_bad/lanes_$$lanes.log; \
-		if yosys -p "read_slang -G LANES=$$lanes --top $(TOP) models/*.sv $(RTL_FILES)" > $$log 2>&1; then \
-			echo "bad case: LANES = $$lanes elaborated"; exit 1; fi; \
-		grep -q "LANES = $$lanes is not implemented" $$log || \
-			{ echo "bad case: LANES = $$lanes failed for another reason, see $$log"; exit 1; }; \
-		echo "bad case: LANES = $$lanes stops elaboration, as it must"; \
+		yosys -p "read_slang -DILF_LANES=$$lanes --top $(TOP) models/*.sv $(RTL_FILES)" > $$log 2>&1; status=$$?; \
+		case $$lanes in \
+		16|8|4) test $$status -eq 0 || { echo "LANES = $$lanes did not elaborate, see $$log"; exit 1; }; \
+			echo "LANES = $$lanes elaborates";; \
+		*) test $$status -ne 0 || { echo "bad case: LANES = $$lanes elaborated"; exit 1; }; \
+			grep -q "LANES = $$lanes is not accepted, use 4, 8 or 16" $$log || \
+				{ echo "bad case: LANES = $$lanes failed for another reason, see $$log"; exit 1; }; \
+			echo "bad case: LANES = $$lanes stops elaboration, as it must";; \
+		esac; \
 	done

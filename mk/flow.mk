@@ -1,10 +1,8 @@
-FLOW_BUILD ?= build/ilf
+# LEVEL, FLOW_BUILD, FLOW_SETTINGS, RTL_FILES and RTL_DEFINES come from the top Makefile.
 STAMPS := $(FLOW_BUILD)/stamps
-export FLOW_BUILD
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv 2>/dev/null)
 SDC := constraints/ilf.sdc
-FLOW_COMMON := flow/settings.tcl flow/platform.tcl $(SDC) $(PNR_SETTINGS)
+FLOW_COMMON := flow/settings.tcl $(FLOW_SETTINGS) flow/platform.tcl $(SDC) $(PNR_SETTINGS)
 
 ROUTE_STAGES := 9_cts 10_global_route 11_detail_route 12_fill 13_eco
 STAGES := 1_floorplan 2_macros 3_pins 4_pdn 5_scan_swap 6_scan_stitch 7_global_place 8_detail_place $(ROUTE_STAGES)
@@ -32,12 +30,20 @@ define stamp_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(STAMPS)/synth: tools/synth.tcl $(SDC) $(RTL_FILES) FORCE
+# The level's defines are kept in a file of their own, which changes only with them, so that
+# synthesis and the equivalence reference are redone for a new define and not for other
+# edits of the design file.
+$(FLOW_BUILD)/defines.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(RTL_DEFINES)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/synth: tools/synth.tcl $(SDC) $(RTL_FILES) $(FLOW_BUILD)/defines.txt FORCE
 	$(stamp_inputs)
 
 $(FLOW_BUILD)/synth.v: $(STAMPS)/synth
 	@mkdir -p $(FLOW_BUILD)
-	$(call synthesize,$(FLOW_BUILD),$(SDC),$(RTL_FILES))
+	$(call synthesize,$(FLOW_BUILD),$(SDC),$(RTL_FILES),$(RTL_DEFINES))
 
 $(STAMPS)/1_floorplan: flow/1_floorplan.tcl $(FLOW_COMMON) $(FLOW_BUILD)/synth.v FORCE
 	$(stamp_inputs)
@@ -118,16 +124,17 @@ $(HANDOFF)/ilf_%.lib: $(HANDOFF)/ilf_%.spef flow/handoff_timing.tcl $(FLOW_COMMO
 flow-check: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/placed.def
 	tclsh scripts/check_slvt.tcl $(FLOW_BUILD)/synth.v
 	tclsh scripts/check_slvt.tcl $(FLOW_BUILD)/placed.def
-	tclsh scripts/check_floorplan.tcl flow/settings.tcl $(FLOW_BUILD)/placed.def \
+	tclsh scripts/check_floorplan.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/placed.def \
 	    $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/reports/1_floorplan.txt
 
 # The same checks on the routed layout, where the tree, repair and ECO cells have joined.
 flow-check-routed: $(FLOW_BUILD)/final.def
 	tclsh scripts/check_slvt.tcl $(FLOW_BUILD)/final.def
-	tclsh scripts/check_floorplan.tcl flow/settings.tcl $(FLOW_BUILD)/final.def \
+	tclsh scripts/check_floorplan.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/final.def \
 	    $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/reports/1_floorplan.txt
 
-# Each check must fail on its bad case, and on the items that the case breaks.
+# Each check must fail on its bad case, and on the items that the case breaks. The bad floorplan
+# is checked against the settings of ilf at every level, since it breaks the frozen outline too.
 flow-check-cases:
 	@if tclsh scripts/check_slvt.tcl tests/cases/slvt_over_limit.v; then \
 	    echo "check_slvt passed a netlist with 40% SLVT"; exit 1; fi
@@ -145,7 +152,9 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)
 
 # BUS PLAN
-# The tables of doc/bus_plan.rst are generated from the final database.
+# The tables of doc/bus_plan.rst are generated from the final database, and those of another
+# level go to a file named after it.
 .PHONY: bus-plan
-bus-plan: $(FLOW_BUILD)/final.odb flow/bus_plan.tcl
-	BUS_PLAN_OUT=doc/bus_plan_tables.rst $(call place_and_route,flow/bus_plan.tcl,$(FLOW_BUILD)/logs/bus_plan.log)
+bus-plan: $(FLOW_BUILD)/final.odb flow/bus_plan.tcl $(FLOW_COMMON)
+	BUS_PLAN_OUT=doc/bus_plan_tables$(LEVEL_SUFFIX).rst \
+	    $(call place_and_route,flow/bus_plan.tcl,$(FLOW_BUILD)/logs/bus_plan.log)

@@ -1,22 +1,44 @@
 # PIN ORDER
-# The tables of doc/port_order.rst are generated from the final DEF. The DEF is built where it
-# is missing but not remade here, so that the tables can also be written from a copied layout.
+# The tables of doc/port_order.rst are generated from the final DEF, and those of another level
+# go to a file named after it. The DEF is built where it is missing but not remade here, so that
+# the tables can also be written from a copied layout.
 PORT_ORDER_DEF ?= $(FLOW_BUILD)/final.def
+PORT_ORDER_DOC := doc/port_order$(LEVEL_SUFFIX).rst
 PORT_ORDER_BUILD := $(FLOW_BUILD)/port_order
 PORT_ORDER_INPUT := $(if $(wildcard $(PORT_ORDER_DEF)),,$(PORT_ORDER_DEF))
 
-.PHONY: port-order port-order-check port-order-bad-case
+.PHONY: port-order port-order-check port-order-bad-case port-order-same port-order-same-bad-case
 
 port-order: $(PORT_ORDER_INPUT)
-	tclsh scripts/port_order.tcl $(PORT_ORDER_DEF) doc/port_order.rst
+	tclsh scripts/port_order.tcl $(PORT_ORDER_DEF) $(PORT_ORDER_DOC)
 
-port-order-check: $(PORT_ORDER_INPUT)
-	@mkdir -p $(PORT_ORDER_BUILD)
-	tclsh scripts/port_order.tcl $(PORT_ORDER_DEF) $(PORT_ORDER_BUILD)/port_order.rst
-	@diff -u doc/port_order.rst $(PORT_ORDER_BUILD)/port_order.rst > $(PORT_ORDER_BUILD)/port_order.diff || \
+$(PORT_ORDER_BUILD)/port_order.rst: $(PORT_ORDER_INPUT) FORCE
+	@mkdir -p $(@D)
+	tclsh scripts/port_order.tcl $(PORT_ORDER_DEF) $@
+
+port-order-check: $(PORT_ORDER_BUILD)/port_order.rst
+	@test -f $(PORT_ORDER_DOC) || { echo "$(PORT_ORDER_DOC) is missing, see make port-order"; exit 1; }
+	@diff -u $(PORT_ORDER_DOC) $< > $(PORT_ORDER_BUILD)/port_order.diff || \
 	    { head -40 $(PORT_ORDER_BUILD)/port_order.diff; \
-	      echo "doc/port_order.rst does not match $(PORT_ORDER_DEF), see make port-order"; exit 1; }
-	@echo "doc/port_order.rst matches $(PORT_ORDER_DEF)"
+	      echo "$(PORT_ORDER_DOC) does not match $(PORT_ORDER_DEF), see make port-order"; exit 1; }
+	@echo "$(PORT_ORDER_DOC) matches $(PORT_ORDER_DEF)"
+
+# Every level keeps the pin edges and order of ilf, whose tables are doc/port_order.rst.
+# Positions and pitches follow each level's own outline and are not compared.
+port-order-same: $(PORT_ORDER_BUILD)/port_order.rst
+	tclsh scripts/check_pin_order.tcl doc/port_order.rst $<
+
+# A copy of the tables with row0_valid and row0_ready exchanged must be refused.
+port-order-same-bad-case: $(PORT_ORDER_BUILD)/port_order.rst
+	@awk '/``row0_valid``/ { sub(/row0_valid/, "row0_ready"); print; next } \
+	      /``row0_ready``/ { sub(/row0_ready/, "row0_valid") } { print }' $< > $(PORT_ORDER_BUILD)/swapped.rst
+	@if tclsh scripts/check_pin_order.tcl doc/port_order.rst $(PORT_ORDER_BUILD)/swapped.rst \
+	        > $(PORT_ORDER_BUILD)/swapped.log 2>&1; then \
+	    echo "bad case: check_pin_order passed tables with row0_valid and row0_ready exchanged"; exit 1; fi
+	@grep -q -F 'row 1: ``row0_ready``' $(PORT_ORDER_BUILD)/swapped.log || \
+	    { cat $(PORT_ORDER_BUILD)/swapped.log; echo "bad case: check_pin_order failed for another reason"; exit 1; }
+	@cat $(PORT_ORDER_BUILD)/swapped.log
+	@echo "bad case: check_pin_order fails on two exchanged row pins, as it must"
 
 # A copy of the DEF gets row0_data[100] on the south edge of the west leg, and the script
 # must refuse it for that pin.

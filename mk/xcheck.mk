@@ -4,8 +4,17 @@
 # tools/sim.mk is included by the top Makefile
 
 PYTHON ?= python3
-XCHECK_BUILD ?= build/xcheck
-XCHECK_RTL ?= $(RTL_FILES)
+
+# LEVEL
+# The checks of a level run with the files and defines of its design file and the netlists of its
+# own build folder, for example make xcheck latency LEVEL=ilf_l8.
+LEVEL ?= ilf
+XCHECK_DESIGN ?= $(if $(filter ilf,$(LEVEL)),design.json,designs/$(LEVEL).json)
+XCHECK_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(XCHECK_DESIGN)"))["files"]))')
+XCHECK_DEFINES ?= $(shell $(PYTHON) -c 'import json; defines = json.load(open("$(XCHECK_DESIGN)")).get("defines", {}); \
+	print(" ".join(f"{name}={value}" for name, value in defines.items()))')
+XCHECK_LANES = $(or $(patsubst ILF_LANES=%,%,$(filter ILF_LANES=%,$(XCHECK_DEFINES))),16)
+XCHECK_BUILD ?= build/xcheck$(if $(filter ilf,$(LEVEL)),,_$(LEVEL))
 SYNTH_NETLIST ?= $(FLOW_BUILD)/synth.v
 LATENCY_CASE ?= tests/cases/s64_small
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
@@ -41,34 +50,56 @@ $(XCHECK_BUILD):
 	mkdir -p $@
 
 # LAYOUT NETLIST
-$(LAYOUT_NETLIST): $(LAYOUT_DEF) tb/layout_netlist.tcl flow/platform.tcl flow/settings.tcl | $(XCHECK_BUILD)
+$(LAYOUT_NETLIST): $(LAYOUT_DEF) tb/layout_netlist.tcl flow/platform.tcl $(FLOW_SETTINGS) | $(XCHECK_BUILD)
 	LAYOUT_DEF=$< LAYOUT_NETLIST=$@ openroad -no_init -no_splash -exit tb/layout_netlist.tcl \
 		> $(XCHECK_BUILD)/layout_netlist.log 2>&1 || { tail -20 $(XCHECK_BUILD)/layout_netlist.log; exit 1; }
 
-.PHONY: xcheck xcheck-rtl xcheck-synth latency latency-rtl latency-netlist scan-sim check-own
+.PHONY: xcheck xcheck-rtl xcheck-synth latency latency-rtl latency-netlist latency-bad-case scan-sim check-own
 
-check-own: flow-check flow-check-routed flow-check-cases xcheck latency scan-sim
+check-own: flow-check flow-check-routed flow-check-cases xcheck latency latency-bad-case scan-sim
+
+# A design file that gives no RTL would leave the bench alone in the run.
+xcheck_sources = $(if $(XCHECK_RTL),$(XCHECK_RTL),$(error $(XCHECK_DESIGN) gives no RTL files))
 
 # RESET FROM UNKNOWN
 xcheck: xcheck-rtl xcheck-synth
 
 xcheck-rtl: | $(XCHECK_BUILD)
-	$(call sim_four_state,reset_x_tb,$(XCHECK_BUILD)/reset_x_rtl.log,tb/reset_x_tb.sv $(XCHECK_RTL) $(RTL_MODELS))
+	$(call sim_four_state,reset_x_tb,$(XCHECK_BUILD)/reset_x_rtl.log,tb/reset_x_tb.sv $(xcheck_sources) $(RTL_MODELS),$(XCHECK_DEFINES))
 
 xcheck-synth: $(SYNTH_NETLIST) $(CELL_COPIES) | $(XCHECK_BUILD)
-	$(call sim_four_state,reset_x_tb,$(XCHECK_BUILD)/reset_x_synth.log,tb/reset_x_tb.sv $(SYNTH_NETLIST) $(NETLIST_MODELS))
+	$(call sim_four_state,reset_x_tb,$(XCHECK_BUILD)/reset_x_synth.log,tb/reset_x_tb.sv $(SYNTH_NETLIST) $(NETLIST_MODELS),$(XCHECK_DEFINES))
 
 # FIXED LATENCIES
+# The probe include depends on the lanes, so it is written again for every run.
 latency: latency-rtl latency-netlist
 
 latency-rtl: | $(XCHECK_BUILD)
-	$(call sim_four_state,latency_tb,$(XCHECK_BUILD)/latency_rtl.log,tb/latency_tb.sv $(XCHECK_RTL) $(RTL_MODELS),,,+case=$(LATENCY_CASE))
+	$(call sim_four_state,latency_tb,$(XCHECK_BUILD)/latency_rtl.log,tb/latency_tb.sv $(xcheck_sources) $(RTL_MODELS),$(XCHECK_DEFINES),,+case=$(LATENCY_CASE))
 
-$(XCHECK_BUILD)/latency_probes.svh: $(LATENCY_NETLIST) tb/latency_probes.py | $(XCHECK_BUILD)
-	$(PYTHON) tb/latency_probes.py $< $@
+latency-netlist: $(LATENCY_NETLIST) $(CELL_COPIES) | $(XCHECK_BUILD)
+	$(PYTHON) tb/latency_probes.py --lanes $(XCHECK_LANES) $(LATENCY_NETLIST) $(XCHECK_BUILD)/latency_probes.svh
+	$(call sim_four_state,latency_tb,$(XCHECK_BUILD)/latency_netlist.log,tb/latency_tb.sv $(LATENCY_NETLIST) $(NETLIST_MODELS),$(XCHECK_DEFINES) NETLIST,$(XCHECK_BUILD),+case=$(LATENCY_CASE))
 
-latency-netlist: $(LATENCY_NETLIST) $(XCHECK_BUILD)/latency_probes.svh $(CELL_COPIES)
-	$(call sim_four_state,latency_tb,$(XCHECK_BUILD)/latency_netlist.log,tb/latency_tb.sv $(LATENCY_NETLIST) $(NETLIST_MODELS),NETLIST,$(XCHECK_BUILD),+case=$(LATENCY_CASE))
+# BAD CASE OF THE READ PATH
+# A copy of the netlist with one more flop in front of the line store's data station must fail the
+# bench on a read, not for another reason. At 8 lanes the flop costs a whole step of 2 cycles, and a
+# read of 6 cycles is still within the limit, so the bench fails there only on the reads that are
+# lost. READ_PATH_FLOPS=2 makes it fail on the count too.
+LATENCY_BAD_BUILD := $(XCHECK_BUILD)/read_path_bad
+READ_PATH_FLOPS ?= 1
+read_path_flops = $(if $(filter 1,$(READ_PATH_FLOPS)),one more flop,$(READ_PATH_FLOPS) more flops)
+
+latency-bad-case: $(LATENCY_NETLIST) $(CELL_COPIES)
+	@mkdir -p $(LATENCY_BAD_BUILD)
+	$(PYTHON) tb/read_path_delay.py --flops $(READ_PATH_FLOPS) $(LATENCY_NETLIST) $(LATENCY_BAD_BUILD)/netlist.v
+	$(PYTHON) tb/latency_probes.py --lanes $(XCHECK_LANES) $(LATENCY_BAD_BUILD)/netlist.v $(LATENCY_BAD_BUILD)/latency_probes.svh
+	@if ( $(call sim_four_state,latency_tb,$(LATENCY_BAD_BUILD)/latency.log,tb/latency_tb.sv $(LATENCY_BAD_BUILD)/netlist.v \
+		$(NETLIST_MODELS),$(XCHECK_DEFINES) NETLIST,$(LATENCY_BAD_BUILD),+case=$(LATENCY_CASE)) ); then \
+		echo "bad case: the latency bench passed a netlist with $(read_path_flops) in the read path"; exit 1; fi
+	@grep -q '^LATENCY error.* read of address' $(LATENCY_BAD_BUILD)/latency.log || \
+		{ echo "bad case: the latency bench failed for another reason, see $(LATENCY_BAD_BUILD)/latency.log"; exit 1; }
+	@echo "bad case: the latency bench fails on $(read_path_flops) in the read path, as it must"
 
 # SCAN SHIFT
 scan-sim: $(LAYOUT_NETLIST) $(CELL_COPIES)

@@ -114,6 +114,21 @@ module latency_tb;
     .scan_out     (scan_out)
   );
 
+  // LANES
+  // The level's define sets LANES in the design, and the bench takes it the same way.
+`ifdef ILF_LANES
+  localparam int LANES = `ILF_LANES;
+`else
+  localparam int LANES = 16;
+`endif
+  localparam int PHASES = 16 / LANES;           // core cycles a step
+  localparam int LAST_PHASE = PHASES - 1;
+  localparam int READ_STAGE = PHASES == 1 ? 1 : PHASES == 2 ? 3 : 4;  // stage beside read_address_q
+
+  if (LANES != 16 && LANES != 8 && LANES != 4) begin : g_lanes_unknown
+    $fatal(1, "latency bench: LANES = %0d has no read path here, only 4, 8 and 16", LANES);
+  end
+
   // PROBES
   // Registers inside the design, by their RTL names. A netlist keeps the names on its flops,
   // and the generated include reads them there.
@@ -123,10 +138,13 @@ module latency_tb;
   logic                probe_read_valid;
   logic [7:0]          probe_read_address;
   logic [1:0]          probe_read_group;
-  logic [TAG_BITS-1:0] probe_tag1;                 // stage 1 tag, beside read_address_q
+  logic [TAG_BITS-1:0] probe_read_tag;             // tag of the stage beside read_address_q
   logic [239:0]        probe_above;
-  wire                 probe_store_clk;
-  wire                 probe_filter_clk;
+  logic [1:0]          probe_phase;                // 0 at 16 lanes
+  logic                probe_run;                  // sequencer and skid head, 16 lanes only
+  logic [1:0]          probe_skid_count;
+  logic                probe_skid_header;
+  wire                 probe_step_clk;
   bit                  received_present;
 
 `ifdef NETLIST
@@ -138,13 +156,24 @@ module latency_tb;
   end
   assign probe_slot_row = dut.u_scheduler.slot_row;
   assign probe_slot_col = dut.u_scheduler.slot_col;
+  assign probe_read_tag = dut.u_deblock_v.tag_q[READ_STAGE];
+  assign probe_above = dut.u_deblock_h.above_q;
+  assign probe_step_clk = dut.u_deblock_h.u_clock_gate.gated_clk;
   assign probe_read_valid = dut.u_line_store.read_valid_q;
   assign probe_read_address = dut.u_line_store.read_address_q;
   assign probe_read_group = dut.u_line_store.read_group_q;
-  assign probe_tag1 = dut.u_deblock_v.tag_q[1];
-  assign probe_above = dut.u_deblock_h.above_q;
-  assign probe_store_clk = dut.u_line_store.u_clock_gate.gated_clk;
-  assign probe_filter_clk = dut.u_deblock_h.u_clock_gate.gated_clk;
+
+  if (PHASES == 1) begin : g_one_phase
+    assign probe_phase = 2'd0;
+    assign probe_run = dut.u_deblock_v.run_q;
+    assign probe_skid_count = dut.u_deblock_v.skid_count_q;
+    assign probe_skid_header = dut.u_deblock_v.skid_q[0].header;
+  end else begin : g_phases
+    assign probe_phase = dut.u_deblock_v.g_phases.phase_q;
+    assign probe_run = 1'b0;
+    assign probe_skid_count = 2'd0;
+    assign probe_skid_header = 1'b0;
+  end
 
   logic [31:0] luma_bank [20];
   logic [31:0] chroma_bank [10];
@@ -329,6 +358,7 @@ module latency_tb;
 
   // LAST BEAT TO RECEIVED
   int         last_beat_max = 0;
+  int         last_beat_min = 1000;
   int         last_beat_count = 0;
   logic [8:0] received_before [8];
 
@@ -346,6 +376,8 @@ module latency_tb;
             last_beat_count++;
             if (cycles > last_beat_max)
               last_beat_max = cycles;
+            if (cycles < last_beat_min)
+              last_beat_min = cycles;
             if (cycles > LAST_BEAT_LIMIT)
               fail($sformatf("port %0d: last beat at edge %0d reached received at edge %0d", n, accepted, cycle));
           end
@@ -357,101 +389,157 @@ module latency_tb;
         received_before[n] = probe_received[n];
       end
 
+  // STEPS AND STALLS
+  // Read latencies count core_clk edges less the stall edges, at which the phase counter waited in
+  // its last phase and no step was taken. At 16 lanes every edge is in the last phase, so a stall
+  // edge is one with pipe_enable low.
+  int          step_edges = 0;
+  int          step_seen = 0;
+  longint      active = 0;                       // edges that were not stall edges
+  logic [1:0]  phase_before = 'x;
+  bit          phase_reported = 1'b0;
+
+  always @(posedge probe_step_clk) step_edges++;
+
   // LINE-STORE READS
-  // A read is taken at the pipeline edge that loads read_address_q, and is found at above_q by its data.
-  // The issue is the pipeline edge before, which loaded the step into stage 0. A read whose data
-  // above_q already holds cannot be timed, and is counted as skipped.
+  // A read is taken at the step edge that loads read_address_q, and is found at above_q by its data.
+  // At 16 lanes it was issued one step earlier, when its step entered stage 0, and a header read
+  // when the sequencer was first free with the header at the head of the skid buffer. That is the
+  // edge that takes the header into the skid buffer when the sequencer is waiting for it. At 8 and
+  // 4 lanes the edge that loads read_address_q issues every read. A read whose data above_q
+  // already holds cannot be timed, and is counted as skipped.
   typedef struct {
-    int           store_edge;
-    int           filter_edge;
+    longint       issue;                         // active edges at the issue
+    longint       issue_cycle;
+    int           step;                          // step edges at the load of read_address_q
     logic [7:0]   address;
     logic [1:0]   group;
-    longint       issue_edge;
     logic [159:0] luma;
     logic [79:0]  chroma;
     bit           header;
-    longint       descriptor_edge;
+    longint       descriptor_cycle;
   } read_t;
 
-  read_t  reads [$];
-  int     store_edges = 0;
-  int     filter_edges = 0;
-  int     store_seen = 0;
-  int     filter_seen = 0;
-  longint descriptor_loaded [bit [15:0]];
+  typedef struct {
+    int count;
+    int least;
+    int longest;
+  } span_t;
+
+  read_t       reads [$];
+  longint      descriptor_loaded [bit [15:0]];
   logic [15:0] descriptor_before = 'x;
-  int     read_max = 0;
-  int     read_raw_max = 0;
-  longint store_edge_before = 0;
-  int     read_count = 0;
-  int     read_skipped = 0;
-  int     descriptor_min = 1000;
-  int     descriptor_count = 0;
+  longint      step_active_before = 0;
+  longint      step_cycle_before = 0;
+  bit          waiting_before = 1'b0;
+  longint      wait_start = -1;
+  longint      wait_start_cycle = 0;
+  span_t       block_reads = '{0, 1000, 0};
+  span_t       header_reads = '{0, 1000, 0};
+  int          read_raw_max = 0;
+  int          read_skipped = 0;
+  int          descriptor_min = 1000;
+  int          descriptor_count = 0;
 
-  always @(posedge probe_store_clk) store_edges++;
-  always @(posedge probe_filter_clk) filter_edges++;
+  function automatic void add_span(ref span_t span, input int cycles);
+    span.count++;
+    if (cycles < span.least)
+      span.least = cycles;
+    if (cycles > span.longest)
+      span.longest = cycles;
+  endfunction
 
-  always @(negedge core_clk)
+  always @(negedge core_clk) begin
+    bit step;
+    bit waiting;
+    step = step_edges != step_seen;
+    step_seen = step_edges;
+
     if (go) begin
+      if ($isunknown(probe_phase) && !phase_reported) begin
+        phase_reported = 1'b1;
+        fail("the phase counter is unknown");
+      end
+      if (step && phase_before !== 2'(LAST_PHASE))
+        fail($sformatf("a step was taken in phase %0d", phase_before));
+      if (step || phase_before !== 2'(LAST_PHASE))
+        active++;
+
       if ({probe_slot_row, probe_slot_col} !== descriptor_before) begin
         descriptor_before = {probe_slot_row, probe_slot_col};
         descriptor_loaded[descriptor_before] = cycle;
       end
 
-      if (store_edges != store_seen) begin
-        store_seen = store_edges;
-        if (probe_read_valid === 1'b1) begin
-          read_t read;
-          read.issue_edge = store_edge_before;
-          read.store_edge = store_edges;
-          read.filter_edge = filter_edges;
-          read.address = probe_read_address;
-          read.group = probe_read_group;
-          read.header = probe_tag1[1];
-          read.descriptor_edge = -1;
-          if (read.header && descriptor_loaded.exists({probe_tag1[58:51], probe_tag1[66:59]}))
-            read.descriptor_edge = descriptor_loaded[{probe_tag1[58:51], probe_tag1[66:59]}];
-          stored_words(read.address, read.group, read.luma, read.chroma);
-          if ($isunknown({read.luma, read.chroma}) || probe_above === {read.chroma, read.luma})
-            read_skipped++;
-          else
-            reads.push_back(read);
+      if (PHASES == 1) begin
+        waiting = probe_run === 1'b0 && probe_skid_count !== 2'd0 && probe_skid_header === 1'b1;
+        if (waiting && !waiting_before) begin
+          wait_start = active;
+          wait_start_cycle = cycle;
         end
-        store_edge_before = cycle;
+        waiting_before = waiting;
       end
 
-      if (filter_edges != filter_seen) begin
-        filter_seen = filter_edges;
-        if (reads.size() > 0) begin
-          logic [159:0] luma_now;
-          logic [79:0]  chroma_now;
-          stored_words(reads[0].address, reads[0].group, luma_now, chroma_now);
-          if (filter_edges > reads[0].filter_edge &&
-              (probe_above === {reads[0].chroma, reads[0].luma} || probe_above === {chroma_now, luma_now})) begin
-            int cycles;
-            cycles = filter_edges - reads[0].filter_edge + 1;
-            read_count++;
-            if (cycles > read_max)
-              read_max = cycles;
-            if (int'(cycle - reads[0].issue_edge) > read_raw_max)
-              read_raw_max = int'(cycle - reads[0].issue_edge);
-            if (cycles > READ_LIMIT)
-              fail($sformatf("read of address %0d group %0d took %0d pipeline cycles", reads[0].address,
-                             reads[0].group, cycles));
-            if (reads[0].descriptor_edge >= 0) begin
-              descriptor_count++;
-              if (int'(cycle - reads[0].descriptor_edge) < descriptor_min)
-                descriptor_min = int'(cycle - reads[0].descriptor_edge);
-            end
-            void'(reads.pop_front());
-          end else if (filter_edges - reads[0].filter_edge > 16) begin
-            fail($sformatf("read of address %0d group %0d never reached above_q", reads[0].address,
-                           reads[0].group));
-            void'(reads.pop_front());
+      if (step && reads.size() > 0 && step_edges > reads[0].step) begin
+        logic [159:0] luma_now;
+        logic [79:0]  chroma_now;
+        stored_words(reads[0].address, reads[0].group, luma_now, chroma_now);
+        if (probe_above === {reads[0].chroma, reads[0].luma} || probe_above === {chroma_now, luma_now}) begin
+          int cycles;
+          cycles = int'(active - reads[0].issue);
+          if (reads[0].header)
+            add_span(header_reads, cycles);
+          else
+            add_span(block_reads, cycles);
+          if (int'(cycle - reads[0].issue_cycle) > read_raw_max)
+            read_raw_max = int'(cycle - reads[0].issue_cycle);
+          if (cycles > READ_LIMIT)
+            fail($sformatf("%s read of address %0d group %0d took %0d cycles", reads[0].header ? "header" : "block",
+                           reads[0].address, reads[0].group, cycles));
+          if (reads[0].descriptor_cycle >= 0) begin
+            descriptor_count++;
+            if (int'(cycle - reads[0].descriptor_cycle) < descriptor_min)
+              descriptor_min = int'(cycle - reads[0].descriptor_cycle);
           end
+          void'(reads.pop_front());
+        end else if (step_edges - reads[0].step > 16) begin
+          fail($sformatf("%s read of address %0d group %0d never reached above_q", reads[0].header ? "header" : "block",
+                         reads[0].address, reads[0].group));
+          void'(reads.pop_front());
         end
       end
+
+      if (step && probe_read_valid === 1'b1) begin
+        read_t read;
+        read.step = step_edges;
+        read.address = probe_read_address;
+        read.group = probe_read_group;
+        read.header = probe_read_tag[1];
+        read.issue = PHASES == 1 ? step_active_before : active;
+        read.issue_cycle = PHASES == 1 ? step_cycle_before : cycle;
+        if (read.header && PHASES == 1) begin
+          if (wait_start < 0)
+            fail($sformatf("header read of address %0d found no waiting header", read.address));
+          read.issue = wait_start;
+          read.issue_cycle = wait_start_cycle;
+          wait_start = -1;
+        end
+        read.descriptor_cycle = -1;
+        if (read.header && descriptor_loaded.exists({probe_read_tag[58:51], probe_read_tag[66:59]}))
+          read.descriptor_cycle = descriptor_loaded[{probe_read_tag[58:51], probe_read_tag[66:59]}];
+        stored_words(read.address, read.group, read.luma, read.chroma);
+        if ($isunknown({read.luma, read.chroma}) || probe_above === {read.chroma, read.luma})
+          read_skipped++;
+        else
+          reads.push_back(read);
+      end
+
+      if (step) begin
+        step_active_before = active;
+        step_cycle_before = cycle;
+      end
     end
+    phase_before = probe_phase;
+  end
 
   // AHB-LITE MASTER
   task automatic ahb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
@@ -529,17 +617,24 @@ module latency_tb;
 
   task automatic finish_run();
     $display("FIGURE last_beat_to_received_cycles %0d", last_beat_max);
-    $display("FIGURE line_store_read_cycles %0d", read_max);
+    $display("FIGURE last_beat_to_received_least_cycles %0d", last_beat_count > 0 ? last_beat_min : -1);
+    $display("FIGURE line_store_read_cycles %0d", block_reads.longest);
+    $display("FIGURE line_store_read_least_cycles %0d", block_reads.count > 0 ? block_reads.least : -1);
+    $display("FIGURE header_read_cycles %0d", header_reads.longest);
+    $display("FIGURE header_read_least_cycles %0d", header_reads.count > 0 ? header_reads.least : -1);
     $display("FIGURE descriptor_to_above_cycles %0d", descriptor_count > 0 ? descriptor_min : -1);
-    $display("LATENCY last beats %0d, reads %0d (%0d skipped as unknown or already in above_q), header reads %0d",
-             last_beat_count, read_count, read_skipped, descriptor_count);
+    $display("LATENCY lanes %0d, phases %0d", LANES, PHASES);
+    $display("LATENCY last beats %0d, block reads %0d, header reads %0d (%0d skipped as unknown or already in above_q)",
+             last_beat_count, block_reads.count, header_reads.count, read_skipped);
     $display("LATENCY longest read with stalls %0d cycles", read_raw_max);
     if (!received_present)
       fail("u_scheduler.received is not in the netlist, so the last-beat path has no end point");
     if (received_present && last_beat_count == 0)
       fail("no last beat reached received");
-    if (read_count == 0)
-      fail("no line-store read reached above_q");
+    if (block_reads.count == 0)
+      fail("no block read reached above_q");
+    if (header_reads.count == 0)
+      fail("no header read reached above_q");
     for (int n = 0; n < 8; n++)
       if (last_accepts[n].size() != 0)
         fail($sformatf("port %0d: %0d last beats never reached received", n, last_accepts[n].size()));

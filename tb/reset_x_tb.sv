@@ -8,6 +8,11 @@ module reset_x_tb;
   localparam realtime HCLK_PERIOD = 2.5;
   localparam int CORE_RESET_EDGES = 16;
   localparam int HCLK_RESET_EDGES = 4;
+`ifdef ILF_LANES
+  localparam int LANES = `ILF_LANES;
+`else
+  localparam int LANES = 16;
+`endif
 
   logic core_clk = 1'b0;
   logic hclk = 1'b0;
@@ -228,6 +233,7 @@ module reset_x_tb;
     ahb_transfer(1'b0, 12'h024, 32'd0);
     repeat (16) @(posedge core_clk);
 
+    $display("XCHECK lanes %0d", LANES);
     if (core_samples == 0 || hclk_samples == 0 || reads_done < 16) begin
       $display("XCHECK FAIL: too few samples (%0d core, %0d hclk, %0d reads)", core_samples, hclk_samples,
                reads_done);
