@@ -1,42 +1,59 @@
 # TOP-LEVEL TESTBENCH
-# The bench is built once by Verilator from the design's files, with the options sign-off uses, and runs
-# once for each plusargs entry of design.json with the first clock's period added last. bench-sim repeats
-# the runs in the simulator through tools/sim.mk. A run passes when its log has BENCH PASS and no failure.
+# The bench is built by Verilator from the files and defines of one design file, with the options sign-off uses,
+# and runs once for each plusargs entry of that file with the first clock's period added last. DESIGN picks the
+# level (design.json for 16 lanes, designs/ilf_l8.json, designs/ilf_l4.json), and each level builds in a folder of
+# its own. bench-sim repeats the runs in the simulator through tools/sim.mk. A run passes when its log has BENCH PASS
+# and no failure.
 
 VERILATOR ?= verilator
 PYTHON ?= python3
-BENCH_BUILD ?= build/bench
+DESIGN ?= $(or $(DESIGN_JSON),design.json)
+BENCH_LEVEL := $(if $(filter design.json,$(DESIGN)),ilf,$(basename $(notdir $(DESIGN))))
+BENCH_BUILD ?= build/bench$(if $(filter ilf,$(BENCH_LEVEL)),,_$(BENCH_LEVEL))
 BENCH_JOBS ?= 4
 BENCH_MODELS := $(wildcard models/*.sv)
-BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
+BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["bench"]["top"])' 2>/dev/null)
+BENCH_LANES := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)")).get("defines", {}).get("ILF_LANES", 16))' 2>/dev/null)
 
-.PHONY: bench bench-sim bench-reset-hazard
+.PHONY: bench bench-sim bench-reset-hazard bench-phase bench-phase-bad-case
 
-# The sign-off command takes at most 12 runs, all from design.json. The runs beyond them are
-# listed here, and make bench, make bench-sim and CI run them after those of design.json.
-BENCH_EXTRA_RUNS := +test=reset_mid_transfer +case=tests/cases/s64_small +gaps=20 +stalls=20 +seed=13
+# The sign-off command takes at most 12 runs, all from the design file. The runs beyond them are listed here for each
+# level, and make bench, make bench-sim and CI run them after those of the design file. Below 16 lanes the soft reset
+# sweep aims its resets at every phase of a step.
+BENCH_MID_TRANSFER_RUN := +test=reset_mid_transfer +case=tests/cases/s64_small +gaps=20 +stalls=20 +seed=13
+BENCH_SWEEP_RUN := +test=soft_reset_sweep +case=tests/cases/s64_small +gaps=10 +stalls=20 +seed=14
+BENCH_EXTRA_RUNS.ilf := $(BENCH_MID_TRANSFER_RUN)
+BENCH_EXTRA_RUNS.ilf_l8 := $(BENCH_MID_TRANSFER_RUN);$(BENCH_SWEEP_RUN)
+BENCH_EXTRA_RUNS.ilf_l4 := $(BENCH_MID_TRANSFER_RUN);$(BENCH_SWEEP_RUN)
+BENCH_EXTRA_RUNS := $(BENCH_EXTRA_RUNS.$(BENCH_LEVEL))
 export BENCH_EXTRA_RUNS
 
-# File list and runs, from design.json and the extra runs
-$(BENCH_BUILD)/sources.f $(BENCH_BUILD)/runs.txt: design.json mk/bench.mk
+# File list with the design's defines, and the runs, from the design file and the extra runs
+$(BENCH_BUILD)/sources.f $(BENCH_BUILD)/runs.txt: $(DESIGN) mk/bench.mk
 	mkdir -p $(BENCH_BUILD)
-	$(PYTHON) -c 'import json, os, sys; design = json.load(open("design.json")); bench = design["bench"]; \
-		open(sys.argv[1], "w").write("\n".join(sys.argv[3:] + design["files"] + bench["files"]) + "\n"); \
+	$(PYTHON) -c 'import json, os, sys; design = json.load(open(sys.argv[1])); bench = design["bench"]; \
+		defines = {**design.get("defines", {}), **bench.get("defines", {})}; \
+		options = ["+define+%s=%s" % item for item in defines.items()]; \
+		open(sys.argv[2], "w").write("\n".join(options + sys.argv[4:] + design["files"] + bench["files"]) + "\n"); \
 		period = " +period_ns=%g" % design["clocks"][0]["period_ns"]; \
 		runs = (bench.get("plusargs") or [""]) + [run for run in os.environ["BENCH_EXTRA_RUNS"].split(";") if run]; \
-		open(sys.argv[2], "w").write("".join(run + period + "\n" for run in runs))' \
-		$(BENCH_BUILD)/sources.f $(BENCH_BUILD)/runs.txt $(BENCH_MODELS)
+		open(sys.argv[3], "w").write("".join(run + period + "\n" for run in runs))' \
+		$(DESIGN) $(BENCH_BUILD)/sources.f $(BENCH_BUILD)/runs.txt $(BENCH_MODELS)
+
+# $(call bench_build,FOLDER,TOP,EXTRA_FILES)
+bench_build = $(VERILATOR) --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style \
+		-Wno-UNOPTFLAT --x-initial unique --x-assign unique --top-module $(2) -f $(BENCH_BUILD)/sources.f $(3) \
+		--Mdir $(1)/obj -o bench > $(1)/build.log 2>&1 || { grep -A4 '%Error' $(1)/build.log | head -20; exit 1; }; \
+	MAKEFLAGS= make -s -C $(1)/obj -f V$(2).mk -j $(BENCH_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+		>> $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 
 $(BENCH_BUILD)/obj/bench: $(BENCH_BUILD)/sources.f $(wildcard rtl/*.sv tb/*.sv models/*.sv)
-	$(VERILATOR) --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-		--x-initial unique --x-assign unique --top-module $(BENCH_TOP) -f $< --Mdir $(@D) -o bench \
-		> $(BENCH_BUILD)/build.log 2>&1 || { grep -A4 '%Error' $(BENCH_BUILD)/build.log | head -20; exit 1; }
-	MAKEFLAGS= make -s -C $(@D) -f V$(BENCH_TOP).mk -j $(BENCH_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
-		>> $(BENCH_BUILD)/build.log 2>&1 || { tail -20 $(BENCH_BUILD)/build.log; exit 1; }
+	$(call bench_build,$(BENCH_BUILD),$(BENCH_TOP),)
 
 # Each run's processor time is taken by the shell, because a failing run ends before the simulator's summary.
 bench: $(BENCH_BUILD)/obj/bench $(BENCH_BUILD)/runs.txt
-	@failed=0; number=0; total=0; TIMEFORMAT=%3U; \
+	@$(if $(filter ilf,$(BENCH_LEVEL)),,echo "level $(BENCH_LEVEL), $(BENCH_LANES) lanes, runs of $(DESIGN) and the extra runs";) \
+	failed=0; number=0; total=0; TIMEFORMAT=%3U; \
 	while read -r run; do \
 		number=$$((number + 1)); log=$(BENCH_BUILD)/run$$number.log; \
 		seconds=$$( { time $(BENCH_BUILD)/obj/bench +verilator+seed+1 $$run > $$log 2>&1; } 2>&1 ); \
@@ -62,7 +79,7 @@ bench-sim: $(BENCH_BUILD)/sources.f $(BENCH_BUILD)/runs.txt
 # before the first error, so a run that fails for another reason does not count.
 bench-reset-hazard: $(BENCH_BUILD)/obj/bench $(BENCH_BUILD)/runs.txt
 	@run=$$(grep -m1 -e '+test=reset_mid_transfer ' $(BENCH_BUILD)/runs.txt); \
-	test -n "$$run" || { echo "design.json has no reset_mid_transfer run"; exit 1; }; \
+	test -n "$$run" || { echo "$(DESIGN) has no reset_mid_transfer run"; exit 1; }; \
 	failed=0; \
 	for keep in pin soft; do \
 		if [ $$keep = pin ]; then option=+no_restart; reset=core_rst_n; else option=+no_restart=soft; reset=SOFT_RESET; fi; \
@@ -78,3 +95,49 @@ bench-reset-hazard: $(BENCH_BUILD)/obj/bench $(BENCH_BUILD)/runs.txt
 		fi; \
 	done; \
 	test $$failed -eq 0
+
+# PHASE BENCH
+# ilf_phase_tb wraps the bench and reads the step phase and the reset inside the block, which the bench itself may
+# not do. It runs the level's runs that reset the core domain, fails a run in which a port accepts a transfer while
+# the domain is in reset, and reports the phase in which every soft reset starts. A sweep run also fails when a
+# phase was never hit. At 16 lanes a step is one cycle, so there is no phase to sweep.
+BENCH_PHASE_BUILD := $(BENCH_BUILD)/phase
+BENCH_PHASE_TESTS := soft_reset_sweep core_reset reset_min reset_mid_transfer
+
+$(BENCH_PHASE_BUILD)/obj/bench: $(BENCH_BUILD)/sources.f $(wildcard rtl/*.sv tb/*.sv models/*.sv)
+	@test "$(BENCH_LANES)" != 16 || { echo "$(DESIGN) has 16 lanes, so a step has one phase and the phase bench does not apply"; exit 1; }
+	mkdir -p $(BENCH_PHASE_BUILD)
+	$(call bench_build,$(BENCH_PHASE_BUILD),ilf_phase_tb,tb/ilf_phase_tb.sv)
+
+# $(call bench_phase_run,LOG,PLUSARGS)
+bench_phase_run = $(BENCH_PHASE_BUILD)/obj/bench +verilator+seed+1 $(2) > $(1) 2>&1
+
+bench-phase: $(BENCH_PHASE_BUILD)/obj/bench $(BENCH_BUILD)/runs.txt
+	@failed=0; number=0; \
+	while read -r run; do \
+		number=$$((number + 1)); log=$(BENCH_PHASE_BUILD)/run$$number.log; \
+		$(call bench_phase_run,$$log,$$run); \
+		if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL\|%Error' $$log; then verdict=PASS; \
+		else verdict=FAIL; failed=$$((failed + 1)); fi; \
+		echo "$$verdict  $$run"; \
+		grep '^phase' $$log; \
+		test $$verdict = PASS || grep -m3 '^ERROR\|%Error' $$log; \
+	done < <(grep $(BENCH_PHASE_TESTS:%=-e '+test=% ') $(BENCH_BUILD)/runs.txt); \
+	grep -q -e '+test=soft_reset_sweep ' $(BENCH_BUILD)/runs.txt || { echo "$(DESIGN) has no soft_reset_sweep run"; exit 1; }; \
+	echo "$$failed of $$number runs failed in the phase bench"; test $$failed -eq 0
+
+# Bad case of the sweep: one round that leaves out offset 1 must miss one phase, and the coverage check must then
+# fail the run with that miss as its only error.
+bench-phase-bad-case: $(BENCH_PHASE_BUILD)/obj/bench $(BENCH_BUILD)/runs.txt
+	@run=$$(grep -m1 -e '+test=soft_reset_sweep ' $(BENCH_BUILD)/runs.txt); \
+	test -n "$$run" || { echo "$(DESIGN) has no soft_reset_sweep run"; exit 1; }; \
+	log=$(BENCH_PHASE_BUILD)/sweep_skip.log; \
+	$(call bench_phase_run,$$log,$$run +rounds=1 +sweep_skip=1); \
+	grep '^phase' $$log; \
+	if grep -q '^BENCH PASS$$' $$log || ! grep -q '^BENCH FAIL' $$log; then \
+		echo "bad case +sweep_skip=1: the phase bench did not fail, see $$log"; exit 1; \
+	elif [ "$$(grep -c '^ERROR' $$log)" != 1 ] || ! grep -q '^ERROR.*step phase [0-9]* was never hit' $$log; then \
+		echo "bad case +sweep_skip=1: the phase bench failed for another reason, see $$log"; grep -m3 '^ERROR' $$log; exit 1; \
+	else \
+		echo "bad case +sweep_skip=1: the phase bench failed, as it must"; grep '^ERROR' $$log; \
+	fi

@@ -3,6 +3,10 @@
 module ilf_tb;
   import ilf_tb_pkg::*;
 
+  if (LANES != 16 && LANES != 8 && LANES != 4) begin : g_lanes
+    $fatal(1, "ILF_LANES = %0d, the bench takes 4, 8 or 16", LANES);
+  end
+
   // CLOCKS AND RESETS
   realtime core_period = 0.952;
   realtime hclk_period = 2.5;
@@ -144,6 +148,7 @@ module ilf_tb;
   logic        core_flush = 1'b0;
   logic        keep_transfer = 1'b0;
   logic        soft_window = 1'b0;
+  logic        window_traffic = 1'b0;      // beats go on moving until the soft reset lands
   int          starts = 0;
   logic        enable_written = 1'b0;
   realtime     enable_time = 0.0;
@@ -209,6 +214,7 @@ module ilf_tb;
     .pictures(pictures),
     .restart(restart),
     .window(soft_window),
+    .window_traffic(window_traffic),
     .starts(starts),
     .enable(enable_written),
     .enable_time(enable_time),
@@ -853,6 +859,9 @@ module ilf_tb;
     ahb_write(ADDR_CTRL, 32'd1);
   endtask
 
+  // A picture may wait this long for its next output beat, longer for the slower steps of fewer lanes.
+  localparam longint STALL_LIMIT = 30000 * STEP_CYCLES;
+
   // Waits for the output to pass a count of beats, failing when it stops moving.
   task automatic wait_output(int target);
     int     last;
@@ -864,8 +873,8 @@ module ilf_tb;
       if (beats_out != last) begin
         last = beats_out;
         since = cycle;
-      end else if (cycle - since > 30000) begin
-        fail($sformatf("no output beat for 30000 cycles, %0d of %0d beats out", beats_out, target));
+      end else if (cycle - since > STALL_LIMIT) begin
+        fail($sformatf("no output beat for %0d cycles, %0d of %0d beats out", STALL_LIMIT, beats_out, target));
         finish_run();
       end
     end
@@ -897,8 +906,8 @@ module ilf_tb;
       if (beats_out != last || active == 1'b0 && issued < count) begin
         last = beats_out;
         since = cycle;
-      end else if (cycle - since > 30000) begin
-        fail($sformatf("no output beat for 30000 cycles in picture %0d", pictures_done));
+      end else if (cycle - since > STALL_LIMIT) begin
+        fail($sformatf("no output beat for %0d cycles in picture %0d", STALL_LIMIT, pictures_done));
         finish_run();
       end
     end
@@ -936,7 +945,7 @@ module ilf_tb;
   endfunction
 
   // Row R-8 keeps its last transfer back until the last row has completed a CTU, or for at most PARK_LIMIT cycles.
-  localparam longint PARK_LIMIT = 20000;
+  localparam longint PARK_LIMIT = 20000 * STEP_CYCLES;
 
   always @(posedge core_clk)
     if (park && (held_events > 0 || cycle - park_cycle > PARK_LIMIT))
@@ -982,6 +991,7 @@ module ilf_tb;
     $display("workload: %0d pictures of %0dx%0d in %0d cycles", total, geometry.width, geometry.height, cycles);
     $display("FIGURE ctu_cycles %0.2f", real'(cycles) / ctus);
     $display("FIGURE lanes %0d", LANES);
+    $display("workload: %0.2f cycles a CTU at 16 lanes", real'(cycles) / ctus * real'(LANES) / 16.0);
     $display("FIGURE cycles %0d", cycles);
     $display("FIGURE workload_start_ns %0.1f", first_time);
     $display("FIGURE workload_end_ns %0.1f", done_time);
@@ -998,8 +1008,8 @@ module ilf_tb;
       if (beats_out != last) begin
         last = beats_out;
         since = cycle;
-      end else if (cycle - since > 30000) begin
-        fail($sformatf("no output beat for 30000 cycles while waiting for picture %0d", target - 1));
+      end else if (cycle - since > STALL_LIMIT) begin
+        fail($sformatf("no output beat for %0d cycles while waiting for picture %0d", STALL_LIMIT, target - 1));
         finish_run();
       end
     end
@@ -1508,6 +1518,111 @@ module ilf_tb;
     final_checks();
   endtask
 
+  // SOFT_RESET ACROSS THE PHASES OF A STEP
+  // Below 16 lanes a step takes several core cycles, and a soft reset may start in any of them. Each reset of the
+  // sweep is aimed at one offset from the last output push, which marks the end of a step, so that while the
+  // pipeline moves the resets start in every phase. The first round keeps the stream ready around the reset, the
+  // second leaves it to the random stalls.
+  int      sweep_rounds = 2;                 // resets of a sweep, in rounds of one for each offset
+  int      sweep_resets = 0;
+  int      sweep_skip = -1;                  // an offset that the sweep leaves out, for its bad case
+  int      sweep_index = -1;                 // reset under way, also read by benches built around this one
+  int      sweep_target = -1;
+  realtime push_time = -1.0;                 // last core_clk edge that pushed an output beat
+  realtime core_edge_period = 0.0;
+  realtime core_edge_time = -1.0;
+  logic    valid_after_edge = 1'b1;
+
+  // An output beat was pushed at an edge after which m_axis_tvalid is high and before which it was low. Each edge
+  // sees the value that the edge before it left, so a push is known one edge late.
+  always @(posedge core_clk) begin
+    if (!valid_after_edge && m_axis_tvalid)
+      push_time = core_edge_time;
+    valid_after_edge = m_axis_tvalid;
+    if (core_edge_time >= 0.0)
+      core_edge_period = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+  end
+
+  // Waits for an hclk edge from which a SOFT_RESET write meets core_clk at the given offset after a recent push.
+  // The write's data phase ends at the second hclk edge, where the request leaves for the core domain.
+  task automatic aim_soft_reset(int target, output longint offset);
+    realtime request_time;
+    realtime elapsed;
+    realtime distance;
+    int      tries;
+    tries = 0;
+    forever begin
+      @(posedge hclk);
+      #0.01;
+      tries++;
+      if (tries > 4000) begin
+        fail($sformatf("SOFT_RESET %0d found no hclk edge at offset %0d of a step", sweep_index, target));
+        finish_run();
+      end
+      if (STEP_CYCLES == 1)
+        break;
+      if (push_time < 0.0 || $realtime - push_time > 2.0 * real'(STEP_CYCLES) * core_edge_period)
+        continue;
+      request_time = $realtime - 0.01 + 2.0 * hclk_period;
+      elapsed = request_time - push_time;
+      offset = longint'($floor(elapsed / core_edge_period)) + 1;
+      distance = elapsed - real'(offset - 1) * core_edge_period;
+      if (distance > 0.05 && core_edge_period - distance > 0.05 && offset % STEP_CYCLES == target)
+        break;
+    end
+  endtask
+
+  task automatic sweep_reset(int index);
+    longint offset;
+    string  stream;
+    sweep_index = index;
+    sweep_target = index % STEP_CYCLES;
+    if (sweep_target == sweep_skip)
+      sweep_target = (sweep_target + 1) % STEP_CYCLES;
+    offset = 0;
+    if (index < STEP_CYCLES) begin
+      @(negedge core_clk);
+      tready_high = 1'b1;
+    end
+    aim_soft_reset(sweep_target, offset);
+    soft_window = 1'b1;
+    window_traffic = 1'b1;
+    ahb_write(ADDR_SOFT_RESET, 32'd1);
+    keep_transfer = keep_on_soft_reset;
+    core_flush = 1'b1;
+    stream = index < STEP_CYCLES ? "with the stream ready" : "under stalls";
+    $display("note: SOFT_RESET %0d aimed at offset %0d of %0d, its request meets core_clk %0d edges after a push %s",
+             index, sweep_target, STEP_CYCLES, offset, stream);
+    hclk_cycles(60);
+    @(negedge core_clk);
+    starts = 0;
+    core_reset_time = $realtime;
+    pic_count_base = pictures_done;
+    soft_window = 1'b0;
+    window_traffic = 1'b0;
+    core_flush = 1'b0;
+    keep_transfer = 1'b0;
+    tready_high = 1'b0;
+  endtask
+
+  task automatic test_soft_reset_sweep();
+    power_up(1'b0);
+    configure();
+    core_hold = 1'b0;
+    if (sweep_resets < 1)
+      fail($sformatf("+rounds=%0d leaves the sweep with no reset", sweep_rounds));
+    for (int index = 0; index < sweep_resets; index++) begin
+      start_picture();
+      wait_output(beats_out + host_range(picture_blocks / 8, picture_blocks / 2));
+      sweep_reset(index);
+      read_expect(ADDR_STATUS, 32'd0, $sformatf("after SOFT_RESET %0d", index));
+      expect_no_grant(300, $sformatf("after SOFT_RESET %0d", index));
+      run_pictures(1, 1'b1);
+    end
+    final_checks();
+  endtask
+
   // One reset of the chosen domains at minimum length, then the outcome the specification gives.
   task automatic minimum_reset_case(bit core, bit host, string what);
     logic [31:0] value;
@@ -1614,6 +1729,9 @@ module ilf_tb;
   task automatic finish_run();
     $display("test %s on %s: %0d pictures, %0d output beats, %0d core cycles", test_name, folder, pictures_done,
              beats_out, cycle);
+    for (int bin = 0; bin < coverage_bins; bin++)
+      if (coverage_hits[bin] == 0)
+        fail($sformatf("%s %0d was never hit", coverage_name, bin));
     if (error_count == 0)
       $display("BENCH PASS");
     else begin
@@ -1627,7 +1745,7 @@ module ilf_tb;
   initial begin
     longint limit;
     wait (load === 1'b1);
-    limit = 64'(total) * 64'(picture_blocks) * 12 + 400000;
+    limit = (64'(total) * 64'(picture_blocks) * 12 + 400000) * STEP_CYCLES;
     forever begin
       repeat (1000) @(posedge core_clk);
       if (error_count >= 50) begin
@@ -1644,6 +1762,7 @@ module ilf_tb;
   // CASE AND PLUSARGS
   task automatic read_case();
     int expected_beats;
+    int used;
     if (!$value$plusargs("case=%s", folder)) begin
       fail("no +case=DIR given");
       finish_run();
@@ -1670,6 +1789,14 @@ module ilf_tb;
     if (case_config[13] != pictures * picture_blocks)
       fail($sformatf("%s: expected.hex should hold %0d blocks, config says %0d", folder, pictures * picture_blocks,
                      case_config[13]));
+
+    // A run may replay only the first pictures of a case.
+    if ($value$plusargs("pictures=%d", used)) begin
+      if (used < 1 || used > pictures)
+        fail($sformatf("+pictures=%0d, but %s holds %0d pictures", used, folder, pictures));
+      else
+        pictures = used;
+    end
   endtask
 
   task automatic read_settings();
@@ -1708,6 +1835,9 @@ module ilf_tb;
     void'($value$plusargs("bad_header=%d", bad_header));
     void'($value$plusargs("config_noise=%d", config_noise));
     void'($value$plusargs("enable_toggle=%d", enable_toggle));
+    void'($value$plusargs("rounds=%d", sweep_rounds));
+    sweep_resets = test_name == "soft_reset_sweep" ? sweep_rounds * STEP_CYCLES : 0;
+    void'($value$plusargs("sweep_skip=%d", sweep_skip));
     if ($value$plusargs("no_restart=%s", kept)) begin
       keep_on_pin_reset = kept == "pin";
       keep_on_soft_reset = kept == "soft";
@@ -1731,7 +1861,7 @@ module ilf_tb;
     host_random = random_seed(seed, 2);
     read_settings();
     read_case();
-    total = pictures * repeat_count;
+    total = test_name == "soft_reset_sweep" ? sweep_resets : pictures * repeat_count;
     load = 1'b1;
     case (test_name)
       "stream", "stress":   test_stream();
@@ -1741,6 +1871,7 @@ module ilf_tb;
       "hreset":             test_hreset();
       "reset_min":          test_reset_min();
       "reset_mid_transfer": test_reset_mid_transfer();
+      "soft_reset_sweep":   test_soft_reset_sweep();
       default:              fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1,5 +1,8 @@
 // Geometry, register map and helpers shared by the ilf testbench.
 `timescale 1ns/1ps
+`ifndef ILF_LANES
+`define ILF_LANES 16
+`endif
 package ilf_tb_pkg;
 
   localparam int PORTS          = 8;
@@ -7,7 +10,8 @@ package ilf_tb_pkg;
   localparam int MAX_BLOCKS     = 262144;
   localparam int MAX_CTU_ROWS   = 256;
   localparam int MAX_CTU_COLS   = 256;
-  localparam int LANES          = 16;         // the design's default, which no run changes
+  localparam int LANES          = `ILF_LANES; // set by the design's configuration, as for the block
+  localparam int STEP_CYCLES    = 16 / LANES; // core cycles of a pipeline step
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID         = 12'h000;
@@ -151,6 +155,12 @@ package ilf_tb_pkg;
   // Failures are printed and counted here, and the verdict raises the one $error, because a run ends at the first.
   int    error_count = 0;
   string first_error = "";
+
+  // COVERAGE BINS
+  // A bench built around ilf_tb may name bins here. The verdict then fails for every bin that was never hit.
+  string coverage_name = "";
+  int    coverage_bins = 0;
+  int    coverage_hits [16] = '{default: 0};
 
   function automatic void fail(string message);
     error_count++;

@@ -10,6 +10,7 @@ module ilf_tb_stream_check
   input  int           pictures,           // pictures in the case files
   input  int           restart,            // picture the row cores begin again with after a reset
   input  logic         window,             // a soft reset is under way
+  input  logic         window_traffic,     // beats may move in the window until the soft reset lands
   input  int           starts,             // START writes that arm a picture, since the last core reset
   input  logic         enable,             // CTRL.enable as last written
   input  var realtime  enable_time,
@@ -91,6 +92,7 @@ module ilf_tb_stream_check
   logic         stalled = 1'b0;
   logic [312:0] stalled_payload;
   logic         in_window = 1'b0;
+  logic         landed = 1'b0;             // the soft reset has reached the ports
   int           quiet_run = 0;
   int           quiet_longest = 0;
   int           reset_edges = 0;           // core_clk edges since core_rst_n fell
@@ -375,9 +377,9 @@ module ilf_tb_stream_check
 
   // ROW COUNTERS
   // The register shows the count one cycle after the accepting edge, so this edge sees the count of two edges ago.
-  task automatic check_progress();
+  task automatic check_progress(bit compare = 1'b1);
     for (int n = 0; n < PORTS; n++) begin
-      if (progress[n] !== count_before[n])
+      if (compare && progress[n] !== count_before[n])
         fail($sformatf("cycle %0d: ref_progress%0d is %0d, expected %0d", cycle, n, progress[n], count_before[n]));
       count_before[n] = count_now[n];
     end
@@ -424,13 +426,32 @@ module ilf_tb_stream_check
         if (!in_window) begin
           quiet_run = 0;
           quiet_longest = 0;
+          landed = 1'b0;
           in_window = 1'b1;
         end
-        if (tvalid && tready)
+
+        // With traffic in the window every beat is judged as usual until the reset lands, which shows as 16 quiet
+        // cycles or as a waiting beat taken back. The counters clear inside a quiet stretch, so they are compared only
+        // where the edge before was not quiet.
+        if (window_traffic && !landed && stalled && !tvalid) begin
+          landed = 1'b1;
+          stalled = 1'b0;
+        end
+        if (window_traffic && !landed) begin
+          check_progress(quiet_run == 0);
+          check_ports();
+          check_output();
+          slot_ending <= near_slot_end();
+        end else if (window_traffic && ((row_valid & row_ready) != 8'd0 || (tvalid && tready)))
+          fail($sformatf({"cycle %0d: accepted after the soft reset reached the ports ",
+                          "(row-port beats %b, output beat %b)"}, cycle, row_valid & row_ready, tvalid && tready));
+        else if (!window_traffic && tvalid && tready)
           fail($sformatf("cycle %0d: output beat accepted during the soft reset", cycle));
         quiet_run = row_ready == 8'd0 && !tvalid ? quiet_run + 1 : 0;
         if (quiet_run > quiet_longest)
           quiet_longest = quiet_run;
+        if (quiet_run >= 16)
+          landed = 1'b1;
       end else begin
         if (in_window) begin
           if (quiet_longest < 16)
