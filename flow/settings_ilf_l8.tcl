@@ -3,6 +3,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 # FLOORPLAN
-# Empty until the 8-lane RTL is frozen, so that the outline grows from the synthesized cell area
-# with the same L, aspect and starting utilization as ilf.
-set frozen_outline {}
+# Bounding box {width height} fixed at the 8-lane RTL freeze, grown from the synthesized
+# cell area (82,680 cells, 14,312.0 um2) with the L, aspect and starting utilization of ilf.
+set frozen_outline {280.80 233.82}

@@ -16,13 +16,13 @@ CHECK_FUNCTION_JOBS ?= 4
 CHECK_EARLY_JOBS ?= 3
 CHECK_ROUTED_JOBS ?= 8
 
-.PHONY: check check-parts check-function check-layout check-early check-routed check-equiv check-own \
+.PHONY: check check-parts check-function check-lanes check-layout check-early check-routed check-equiv check-own \
         check-bad-cases signoff signoff-run signoff-l8 signoff-build constraints-bad-case lanes-bad-case
 
 check:
 	$(MAKE) -j $(CHECK_PARTS) --output-sync=target --no-print-directory check-parts
 
-check-parts: check-function check-layout check-early check-routed check-equiv check-own check-bad-cases
+check-parts: check-function check-lanes check-layout check-early check-routed check-equiv check-own check-bad-cases
 
 # make bench also runs the bench runs that do not fit the sign-off command's list.
 check-bad-cases: bench constraints-bad-case lanes-bad-case bench-reset-hazard port-order-check port-order-bad-case \
@@ -30,6 +30,17 @@ check-bad-cases: bench constraints-bad-case lanes-bad-case bench-reset-hazard po
 
 check-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_FUNCTION_JOBS) --only $(CHECK_FUNCTION) --out build/signoff/function$(LEVEL_SUFFIX)
+
+# The 8- and 4-lane levels share the RTL and the bench. CI runs their design and bench checks,
+# and the bench's own runs at each (the mid-transfer reset and the phase sweep with its bad case).
+LANE_LEVELS := ilf_l8 ilf_l4
+CHECK_LANES_JOBS ?= 2
+
+check-lanes: $(LANE_LEVELS:%=check-lanes-%)
+
+check-lanes-%:
+	signoff run signoff/$*.toml -j $(CHECK_LANES_JOBS) --only design,bench --out build/signoff/function_$*
+	$(MAKE) --no-print-directory LEVEL=$* bench bench-reset-hazard bench-phase bench-phase-bad-case
 
 # The flow at full size through detailed routing, the ECO, the GDS and the hand-off views
 check-layout: gds handoff
