@@ -203,3 +203,93 @@ earlier mark.
        header and 100 blocks, the next picture checked in full (passing);
        ``make bench-reset-hazard`` runs it with row cores that keep their
        transfer and must see it fail (passing)
+
+Review of the derivative plan
+-----------------------------
+
+The plan's section on 8 and 4 lanes and the 8-lane level ``ilf_l8`` was
+reviewed once by reading, against the requirements and the released 16-lane
+design, for faults at limits, errors and mode changes and against the budgets.
+It found the throughput at 8 and 4 lanes, the last-beat-to-counter path, the
+lag compare and the outline of ``ilf_l8`` (a box of about 227 to 231 um high,
+which clears the macro rows) to hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - At 8 lanes every register of the line-store read path (read address,
+       address station, bank read and hold, data station, ``above_q``)
+       advances once a step. A read that takes 4 to 6 cycles at 16 lanes
+       then takes 8 to 11 at 8 lanes and 16 to 21 at 4, against 6.
+     - high
+     - Below 16 lanes the read is issued by a later stage, whose step edge
+       leaves the data just enough time, and its path advances on every core
+       cycle that is not a stall. The 16-lane path is unchanged.
+     - The latency bench at 8 and 4 lanes on the RTL: 4 cycles for window
+       columns and header reads at both (passing); on the final layout
+       netlist of ``ilf_l8`` (l8-r01), 4 and 4 (``make check-own
+       LEVEL=ilf_l8``, passing). At 16 lanes 5 and 6, as in release 1.0
+   * - D2
+     - The latency bench counted edges of the pipeline's gated clock. At 2
+       cycles a step it would report 5 for a read of 10 core cycles and
+       pass. The header reads and the core-cycle figure were printed but not
+       checked, and the probes looked for 16-lane names.
+     - high
+     - The bench counts ``core_clk`` cycles, leaving out only the cycles in
+       which a stall held the step back, checks header reads against 6 as
+       well, reports the longest read, and finds its probes at every lanes
+       value.
+     - ``make latency-bad-case``, one more flop before the data station of
+       the netlist: the bench fails at 16 lanes (header read 7 cycles) and
+       at 8 (reads that never reach ``above_q``), as it must; figures for
+       ``ilf`` (release netlist) and ``ilf_l8`` (l8-r01) in the own
+       checks
+   * - D3
+     - If the pipeline enable were held for every cycle of a multi-cycle
+       step, each unit that takes one enabled cycle as one step (output
+       push, line-store write, left context, strip delay) would act two or
+       four times, and the output buffer would overflow. Pulsed once a step,
+       the shared kernels would get no clock edges in between. A ``tready``
+       stall or SOFT_RESET between the cycles of a step was undefined.
+     - medium
+     - A step stays one enabled cycle. The kernels run on a phase counter
+       inside the step, which waits in its last phase until the step can be
+       taken and is cleared by the core reset.
+     - Run 14, ``+test=soft_reset_sweep``, at 8 and 4 lanes with and
+       without ``tready`` stalls, and ``make bench-phase``, which saw every
+       phase hit twice at each and fails on a skipped phase
+       (``bench-phase-bad-case``); runs 9 to 13 at 8 and 4 lanes (all
+       passing)
+   * - D4
+     - At 4 lanes the bench runs exceed the sign-off bench's 40 seconds.
+       Shrinking the sustained picture to 960x540 would give about 1,043
+       cycles a CTU against 1,040, because the per-picture costs weigh more
+       on a small picture.
+     - medium
+     - The sustained workload stays at 1920x1080 at every lanes value, since
+       it measures the goal. Only the repeat or picture counts of the short
+       cases shrink, and the 4096-wide and 17-row cases stay whole.
+     - Run 7 at 16, 8 and 4 lanes: 258.65, 517.04 and 1,034.07 cycles a
+       CTU (258.65, 258.52 and 258.52 at 16 lanes); runs 1 to 12 take
+       9.9, 15.0 and 21.7 s in ``make bench`` and pass the sign-off bench at
+       each level
+   * - D5
+     - The 16-lane netlist can come out byte-identical while the outline,
+       macro and region scripts are generalized for the derivative, so that
+       the 16-lane layout no longer repeats release 1.0 and its recorded
+       figures go unchecked.
+     - medium
+     - Reproduction is judged on the final DEF and the hand-off views as
+       well as the netlist. The settings of ``ilf`` stay in a file of their
+       own, which the derivative does not edit.
+     - The 16-lane synthesis gives d9a86778, release 1.0's netlist. Laid out
+       by the flow of the derivative work from that netlist, ``ilf`` gives
+       release 1.0's routed DEF (4eaf9538), final DEF (81e424b9) and every
+       hand-off view byte for byte, the GDS differing only in its dates

@@ -31,8 +31,11 @@ stand on five edges:
 
 Pin order gives the position of every pin of r08.
 
-The RTL is built with ``LANES`` = 16 and stops elaboration at any other value,
-because the pipeline is written for 16 lanes only.
+This block is the 16-lane level. The 8-lane level ``ilf_l8`` has the same
+ports, pin edges and pin order on a smaller outline, at half the throughput,
+and section The 8-lane level gives what differs. The RTL takes ``LANES``
+from the define ``ILF_LANES`` (16 when it is not defined) and stops
+elaboration at any value but 16, 8 and 4.
 
 ``make handoff`` writes the views of the final layout to
 ``build/ilf/handoff/``, and the GDS beside the layout.
@@ -640,3 +643,91 @@ case analysis. ``test_mode`` has no arcs in the models, which hold it at 0.
 Shift timing is not in the hand-off. The sign-off run times shift mode at
 10 ns with 1.0 ns budgets on the scan ports. Its worst setup slack there was
 +8.337 ns at SS and its worst hold slack +8.8 ps at FF (r08).
+
+The 8-lane level
+----------------
+
+``ilf_l8`` is the same RTL built with ``ILF_LANES`` = 8 (Design plan,
+section Lanes). Its ports, register map, reset behaviour, pin edges, pin
+order and layers, clocks, constraints, supplies and scan chains are those of
+``ilf``, and everything above holds for it except what this section gives.
+Figures are from l8-r01, its first layout (run record in runs/).
+
+* Outline: a box of 280.80 x 233.82 um less a notch of 112.32 x 117.18 um at
+  the southeast, whose inner corner is at (168.48, 117.18) um. The LEF is a
+  block macro of that size.
+* Pins: the pins keep the edges, layers and order of ``ilf``, and their
+  positions follow the shorter edges. doc/port_order_ilf_l8.rst gives every
+  pin, and ``make port-order-same LEVEL=ilf_l8`` holds the order to that of
+  ``ilf``.
+* Throughput: a block beat takes 2 cycles in the filters, so the block
+  accepts one beat and sends one block every 2 cycles at most. The sustained
+  1920x1080 workload takes 517.04 cycles a 64x64 CTU (258.52 at 16 lanes),
+  against 520. The stream and row-port handshakes are unchanged, and every
+  port still may be stalled in any cycle.
+* Latencies: the last beat of a CTU reaches the scheduler's counter in 3
+  cycles, and a line-store read reaches the horizontal-edge filter in 4
+  cycles of the edge that issues it, header reads included (own checks on
+  the final netlist).
+* Hand-off views: ``make handoff LEVEL=ilf_l8`` writes them to
+  ``build/ilf_l8/handoff/`` under the same file names, and the GDS to
+  ``build/ilf_l8/final.gds``. The cell name is ``ilf`` at both levels, so a
+  chip uses one of them.
+
+.. list-table:: Insertion delay of the 8-lane models, minimum and maximum clock tree path (l8-r01)
+   :header-rows: 1
+
+   * - Clock and corner
+     - Minimum (ps)
+     - Maximum (ps)
+   * - ``core_clk`` slow
+     - 192.3
+     - 393.2
+   * - ``core_clk`` typical
+     - 149.9
+     - 305.7
+   * - ``core_clk`` fast
+     - 125.5
+     - 255.0
+   * - ``hclk`` slow
+     - 145.6
+     - 166.9
+   * - ``hclk`` typical
+     - 113.2
+     - 132.6
+   * - ``hclk`` fast
+     - 94.0
+     - 111.7
+
+The lead of the chip's clock over the block's clock pin is bounded as in
+section Lead of the chip's clock, over every port arc of the 8-lane models.
+Its shorter core-clock tree puts the maximum insertion delay inside the range
+at every corner, so at this level the chip's tree may lead by the full
+maximum insertion delay on both clocks.
+
+.. list-table:: Lead of the chip's tree over the block's clock pin that meets hold at every port (l8-r01)
+   :header-rows: 1
+
+   * - Clock and corner
+     - Least lead (ps)
+     - Greatest lead (ps)
+   * - ``core_clk`` slow
+     - 289.4 (``scan_in[2]``)
+     - 453.6 (``ref_progress6[8]``)
+   * - ``core_clk`` typical
+     - 210.1 (``scan_in[2]``)
+     - 336.6 (``ref_progress6[8]``)
+   * - ``core_clk`` fast
+     - 171.2 (``scan_in[2]``)
+     - 270.5 (``ref_progress6[8]``)
+   * - ``hclk`` slow
+     - 92.0 (``haddr[2]``)
+     - 296.9 (``scan_out[15]``)
+   * - ``hclk`` typical
+     - 77.7 (``haddr[6]``)
+     - 211.9 (``scan_out[15]``)
+   * - ``hclk`` fast
+     - 71.7 (``haddr[6]``)
+     - 162.4 (``scan_out[15]``)
+
+Power, IR drop and the scan chains of the 8-lane layout are in its run record.

@@ -29,7 +29,8 @@ repeat of it.
      - ``tb/latency_tb.sv`` on ``tests/cases/s64_small``, 1 s on the RTL and
        4 s on the netlist
      - three more registers on the collector's ``last_beat`` (5 cycles), and
-       two more on the way into ``above_q`` (7 cycles)
+       one more flop in front of the line store's data station (``make
+       latency-bad-case``): header reads take 7 cycles
    * - Every chain shifts a stream of its length and inversion
      - ``make scan-sim``
      - the final layout netlist and ``build/ilf/scan_chains.txt``
@@ -37,10 +38,19 @@ repeat of it.
      - the scan input of flop 1000 of chain 3 tied low: the chain measures
        1094 flops against 2095 described
 
-``make check-own`` runs all three. The layout netlist is written by OpenROAD
-from ``build/ilf/final.def``, the layout after the ECO, which make builds first
-where it is missing (``tb/layout_netlist.tcl``). ``LAYOUT_DEF``,
-``SYNTH_NETLIST`` and ``LATENCY_NETLIST`` point the targets at other files.
+``make check-own`` runs all three and the bad case of the latency bench. The
+layout netlist is written by OpenROAD from ``build/ilf/final.def``, the layout
+after the ECO, which make builds first where it is missing
+(``tb/layout_netlist.tcl``). ``LAYOUT_DEF``, ``SYNTH_NETLIST`` and
+``LATENCY_NETLIST`` point the targets at other files.
+
+The reset check and the latency bench also run for another level, for
+example ``make xcheck latency LEVEL=ilf_l8``. The RTL is then built from the
+files and defines of the level's design file (``designs/ilf_l8.json``, with
+``ILF_LANES`` = 8), the netlists are taken from the level's build folder
+(``build/ilf_l8``) and the logs go to ``build/xcheck_ilf_l8``.
+``XCHECK_DESIGN`` and ``XCHECK_DEFINES`` set the design file and the defines
+directly.
 
 Reset from unknown
 ------------------
@@ -61,6 +71,10 @@ write-only registers included, enables the interrupts and reads them back.
 unknown bit fails the run, and each output is named once, at its first
 unknown sample. The data outputs (``m_axis_tdata``) are not checked.
 
+The check moves no beat, so a register that reaches the outputs only once a
+step is taken is not covered here. Below 16 lanes the phase counter of
+``deblock_v`` is one, and the latency bench fails when it is unknown.
+
 Fixed latencies
 ---------------
 
@@ -77,43 +91,93 @@ for 64 cycles, so that some slots find the sequencer waiting.
    * - Figure
      - From the edge that
      - To the edge that
-     - Counted in
      - Limit
    * - ``last_beat_to_received_cycles``
      - accepts the last block beat of a transfer at ``row<n>``
      - increments ``u_scheduler.received[n]``
-     - ``core_clk`` cycles
      - 4
    * - ``line_store_read_cycles``
-     - loads the step of the read into stage 0 (the pipeline edge before
-       ``u_line_store.read_address_q`` takes it)
+     - issues a read of a window column
      - loads the read's data into ``u_deblock_h.above_q``
-     - pipeline cycles
+     - 6
+   * - ``header_read_cycles``
+     - issues the header step's read of the deferred column
+     - loads the read's data into ``above_q``
      - 6
    * - ``descriptor_to_above_cycles``
      - loads ``u_scheduler.slot_row`` for a slot with a header read
      - loads that read's data into ``above_q``
-     - ``core_clk`` cycles, the least seen
      - none
+
+Each of the first three figures is the longest seen, and a figure of the same
+name with ``_least`` before ``_cycles`` gives the shortest. The last-beat path
+is counted in ``core_clk`` cycles. The reads are counted in ``core_clk``
+cycles less the stall cycles, in which the phase counter of ``deblock_v``
+waited in its last phase with ``pipe_enable`` low, so that an output stall or
+a gap in a transfer lengthens no read. At 16 lanes every cycle is in the last
+phase, and a stall cycle is one with ``pipe_enable`` low. The edge that issues
+a read depends on the lanes, and so do the cycles that the RTL gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Read issued by
+     - Window column
+     - Header
+   * - 16
+     - the step edge that loads the step into stage 0, one step before
+       ``u_line_store.read_address_q`` takes the read, and for a header the
+       edge after which the sequencer is free with the header at the head of
+       the skid buffer
+     - 5
+     - 6
+   * - 8
+     - the step edge that loads ``read_address_q``, as the step enters stage 3
+     - 4
+     - 4
+   * - 4
+     - the step edge that loads ``read_address_q``, as the step enters stage 4
+     - 4
+     - 4
+
+When the sequencer waits for the header, the header's edge at 16 lanes is the
+one that takes the beat into the skid buffer, as in the pipeline notes. A
+header that came while the sequencer was still issuing a slot is counted from
+the edge that issued the slot's last step (``run_q`` falls there).
 
 A read is found at ``above_q`` by its data. The bench takes the words of
 every bank of the group at the read's address from the memory models, so the
 figure covers the farthest bank. A read whose data ``above_q`` already holds
-cannot be timed and is counted as skipped. Pipeline cycles are the edges of
-the clock gate in front of ``above_q``, so an output stall lengthens no read.
-The bench also prints the longest read in ``core_clk`` cycles, stalls
-included.
+cannot be timed and is counted as skipped. The bench also prints the longest
+read in ``core_clk`` cycles, stalls included.
 
-``descriptor_to_above_cycles`` is printed and not judged. The descriptor is
-loaded when the header reaches ``beat_data``, one edge before the skid buffer
-takes it, and the first block beat arrives a cycle after the header, so the
-RTL gives 8 cycles where the pipeline notes count 6 from the skid buffer.
+``descriptor_to_above_cycles`` is the least seen, in ``core_clk`` cycles with
+stalls, and is not judged. The descriptor is loaded when the header reaches
+``beat_data``, one edge before the skid buffer takes it, and the first block
+beat arrives a cycle after the header, so the RTL gives 8 cycles at 16 lanes
+where the pipeline notes count 6 from the skid buffer.
 
-On a netlist the probes are read from the flops that carry the register
-names. ``tb/latency_probes.py`` writes them into ``latency_probes.svh`` in
-the build folder, inverting QN because every flop of the kit has only that
-output. A register that synthesis removed is probed as unknown and named in
-the output, and a missing ``received`` fails the run.
+The bench takes ``LANES`` from the define ``ILF_LANES``, as the design does,
+and stops at values other than 4, 8 and 16. On a netlist the probes are read
+from the flops that carry the register names. ``tb/latency_probes.py`` writes
+them into ``latency_probes.svh`` in the build folder for the level's lanes,
+inverting QN because every flop of the kit has only that output. A register
+is also found inside a generate block of its unit (a ``g_`` scope), where it
+may sit below 16 lanes. A probe that is not found, or is found in two scopes,
+stops the run before the simulation. Synthesis may remove ``received``, which
+is then probed as unknown and fails the run for want of an end point.
+
+``make latency-bad-case`` copies the latency netlist, puts one more flop in
+front of every bit of the line store's data station, clocked like the station
+(``tb/read_path_delay.py``), and passes only when the bench then fails on a
+read. On the layout netlist of release 1.0 most header reads take 7 cycles,
+and the last read of input row 0 never reaches ``above_q``. Below 16 lanes
+the station loads once a step, so the flop costs a whole step. At 4 lanes
+reads then take 8 cycles. At 8 lanes they take 6, which is within the limit,
+and the bench fails only on the last reads of input row 0, which are lost.
+``READ_PATH_FLOPS=2`` puts in two flops, and reads at 8 lanes then take 8
+cycles.
 
 Scan shift
 ----------
@@ -136,7 +200,8 @@ Floorplan, scan and SLVT share
 
 Two scripts read the layout as text and need no layout tool.
 ``scripts/check_floorplan.tcl`` holds a DEF, the scan chain description and the
-floorplan report to the settings of ``flow/settings.tcl``.
+floorplan report to the level's layout settings (``flow/settings.tcl`` for
+ilf, ``flow/settings_ilf_l8.tcl`` for ilf_l8).
 ``scripts/check_slvt.tcl`` counts cells by threshold flavour in a netlist or a
 DEF, taps, fill and decaps left out, and fails above 28% SLVT.
 
@@ -173,7 +238,7 @@ there. All three are part of ``make check-own``.
 Stops on bad sources
 --------------------
 
-Three targets show that a wrong input stops the build rather than passing
+Four targets show that a wrong input stops the build rather than passing
 unnoticed. Each passes only when the tool stops with the expected message.
 
 .. list-table::
@@ -195,9 +260,18 @@ unnoticed. Each passes only when the tool stops with the expected message.
      - a copy of the final DEF with ``row0_data[100]`` moved onto the south
        edge
      - the pin-order script refuses the pin, which is not on its edge
+   * - ``make port-order-same-bad-case``
+     - a copy of the pin-order tables with ``row0_valid`` and ``row0_ready``
+       exchanged
+     - the pin-order comparison names both rows
 
 ``make port-order-check`` regenerates the pin-order tables from the final DEF
-and fails when they differ from the committed ones. ``make lef-pins-check``
+and fails when they differ from the committed ones (doc/port_order.rst for
+ilf, ``doc/port_order_LEVEL.rst`` for another level).
+``make port-order-same`` compares the regenerated tables with those of ilf
+without their positions, pitches and strap counts, so that a level with its own
+outline must keep every pin's edge, layer, direction and place in the order.
+``make lef-pins-check``
 compares every signal pin of the hand-off abstract with the final DEF, layer
 and rectangle, and ``make lef-pins-bad-case`` shows it refusing an abstract
 with ``irq`` moved 1 um. ``make bench-reset-hazard``

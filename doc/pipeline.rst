@@ -5,8 +5,9 @@ The pipeline takes one transfer at a time from the collector and turns it into
 one output slot. It is built from seven units: ``deblock_v``, ``strip_delay``,
 ``deblock_h``, ``line_store``, ``left_context``, ``sao`` and ``axis_out``. All
 of them run on ``core_clk`` and advance together on one enable,
-``pipe_enable``, which ``deblock_v`` drives. These notes cover the design at
-``LANES`` = 16, where one block moves per step.
+``pipe_enable``, which ``deblock_v`` drives. These notes describe the design
+at ``LANES`` = 16, where a step is one core cycle, and section Fewer lanes
+gives what changes at 8 and 4.
 
 Steps
 -----
@@ -50,10 +51,8 @@ transfer as soon as the lag rule allows and never stalls the output, measured
 256.6 cycles per CTU over the picture, before the scheduler's own cost of row
 changes.
 
-``LANES`` is a parameter of ``deblock_v``, ``deblock_h`` and ``sao``. Only 16
-is implemented, and the units stop elaboration at any other value. At 8 and 4
-lanes the sequencer would need two or four cycles a step and the kernels would
-be shared across them.
+``LANES`` is a parameter of ``deblock_v``, ``deblock_h``, ``line_store`` and
+``sao``. At 8 and 4 lanes a step takes 2 or 4 core cycles (Fewer lanes).
 
 Block positions
 ---------------
@@ -156,6 +155,93 @@ header (``beat_valid``, ``beat_ready`` and ``beat_header``). A descriptor
 loaded earlier, while the header is still in the collector stations, adds
 those cycles. The farthest bank has no spare cycle for a second station on
 this count.
+
+Fewer lanes
+-----------
+
+At 8 and 4 lanes (``PHASES`` = 16 / ``LANES`` = 2 or 4) a step still is one
+cycle with ``pipe_enable`` high, and the stage table, the tag and every unit
+that acts once a step are as above. The filter kernels are shared across the
+cycles of the step instead.
+
+* A phase counter in ``deblock_v`` (``g_phases.phase_q``) runs from 0 to
+  ``PHASES`` - 1 and waits in its last phase until the step can be taken.
+  ``pipe_enable`` is the 16-lane enable (``step_ready``) in the last phase.
+  ``phase_advance`` is high in every cycle that is not a stall, a stall being
+  a cycle of the last phase without the step. The core reset clears the
+  counter, so a reset in any phase starts the next step at phase 0.
+* Each kernel (luma edge, chroma edge, SAO lanes) takes group g of its work in
+  phase g: 4 / ``PHASES`` lines of the luma segment, 4 / ``PHASES`` of the
+  four chroma (component, line) pairs in one chroma kernel, and 24 /
+  ``PHASES`` SAO samples (lane s takes sample ``PHASES`` s + g). Its inputs
+  come from step registers that hold still for the whole step.
+* The kernel registers and the collectors (``group_collect``) run on a clock
+  gate enabled by ``phase_advance``. A stall therefore freezes the stream,
+  and every timing relation is that of the stall-free schedule.
+* ``group_collect`` delays group g by ``STAGES`` (``PHASES`` - 1) +
+  ``PHASES`` - 1 - g cycles, so that the whole step's result is at the
+  consumer register (``held_q`` and ``vertical_q``, ``block_q`` and
+  ``next_q``, ``sao_block_q``) at the same step edge as at 16 lanes.
+* The luma decision of a segment reads lines 0 and 3. Their terms are formed
+  once a step from the whole segment and enter the kernel's analysis
+  register in every phase, beside the group's own lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kernel
+     - 16 lanes
+     - 8 lanes
+     - 4 lanes
+   * - luma edge, lines a cycle
+     - 4
+     - 2
+     - 1
+   * - chroma edge kernels, pairs a cycle each
+     - 2 kernels, 2
+     - 1 kernel, 2
+     - 1 kernel, 1
+   * - SAO lanes
+     - 24
+     - 12
+     - 6
+
+The line-store read must still reach ``above_q`` within 6 core cycles of the
+edge that issues it. Below 16 lanes it is issued later and its path advances
+in every cycle that is not a stall, so the 16-lane stations are kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge (stall-free)
+     - 8 lanes
+     - 4 lanes
+   * - issue: the step enters stage 3 (8 lanes) or 4 (4 lanes) and
+       ``read_address_q`` loads from the tag of the stage before
+     - 0
+     - 0
+   * - address station (``station_address_q``), valid for one cycle
+     - 1
+     - 1
+   * - bank read (a stall delays it, the valid holds)
+     - 2
+     - 2
+   * - data station (``luma_station_q``, ``chroma_station_q``), selected by
+       the station's group
+     - 3
+     - 3
+   * - ``u_deblock_h.above_q``, at the step entering stage 5
+     - 4
+     - 4
+
+The data station loads once a step in a fixed phase (0 at 8 lanes, 2 at 4)
+and ``above_q`` takes it at the end of that step, one step before the next
+read's data arrives. The header step issues its read in the same way, so a
+header read also takes 4 cycles. Counted from the scheduler's descriptor, a
+read takes 12 cycles at 8 lanes and 22 at 4, because the step spends two or
+three steps in the stages before the one that issues it. The budget counts
+from the read's issue, as at 16 lanes, where the read is issued by the
+sequencer's stage 0 and the descriptor is loaded with the header.
 
 Tag
 ---
@@ -463,11 +549,16 @@ Signals that every unit has (``strip_delay`` has no ``pipe_enable`` and
      - 1
      - in (out of ``deblock_v``)
      - the step enable
+   * - ``phase``, ``phase_advance``
+     - 2, 1
+     - in (out of ``deblock_v``) at ``deblock_h``, ``line_store`` and ``sao``
+     - phase of the step and the cycle enable of the shared kernels; 0 and
+       ``pipe_enable`` at 16 lanes
 
 deblock_v
 ^^^^^^^^^
 
-Parameter ``LANES`` (16).
+Parameter ``LANES`` (16, 8 or 4).
 
 .. list-table::
    :header-rows: 1
@@ -567,7 +658,7 @@ strip_delay
 deblock_h
 ^^^^^^^^^
 
-Parameter ``LANES`` (16).
+Parameter ``LANES`` (16, 8 or 4).
 
 .. list-table::
    :header-rows: 1
@@ -625,6 +716,8 @@ Parameter ``LANES`` (16).
 
 line_store
 ^^^^^^^^^^
+
+Parameter ``LANES`` (16, 8 or 4).
 
 .. list-table::
    :header-rows: 1
@@ -713,7 +806,7 @@ left_context
 sao
 ^^^
 
-Parameter ``LANES`` (16).
+Parameter ``LANES`` (16, 8 or 4).
 
 .. list-table::
    :header-rows: 1

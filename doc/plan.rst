@@ -200,12 +200,88 @@ The pipeline advances on a single enable. The enable needs the next beat of
 the draining port (or the end of the slot) and room in the output skid buffer.
 Clock-gate enables are derived from it, and SRAM read data that are in flight
 when it drops are caught in hold registers. ``LANES`` is the number of luma
-samples filtered a cycle. The plan allows 16, 8 or 4, at which a beat would take
-1, 2 or 4 cycles in the filters, and the value was chosen at the first synthesis
-to come nearest 80,000 cells. Only 16 is implemented in this release, and any
-other value stops elaboration with an error, so that a variant cannot come out
-as the 16-lane design unnoticed. The pipeline units are described in doc/pipeline.rst and the
+samples filtered a cycle, and is 16, 8 or 4 (section Lanes below).
+The pipeline units are described in doc/pipeline.rst and the
 control units in doc/control.rst.
+
+Lanes
+-----
+
+``LANES`` is set at build time by the define ``ILF_LANES`` (16 when it is not
+defined), since the top is built with no parameter override. The accepted
+values are 16, 8 and 4, the divisors of a 16-sample block beat that keep a beat
+whole in 1, 2 or 4 cycles. Any other value stops elaboration with a message
+that names them. Each value is a level of its own with its own layout and
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``LANES``
+     - Design file
+     - Sign-off configuration
+     - Scope
+   * - ``ilf``
+     - 16
+     - ``design.json``
+     - ``signoff/ilf.toml``
+     - release 1.0, laid out and signed off
+   * - ``ilf_l8``
+     - 8
+     - ``designs/ilf_l8.json``
+     - ``signoff/ilf_l8.toml``
+     - derivative, laid out on an outline of its own
+   * - ``ilf_l4``
+     - 4
+     - ``designs/ilf_l4.json``
+     - ``signoff/ilf_l4.toml``
+     - function checks only, not laid out
+
+A step is one cycle with ``pipe_enable`` high at every value, and every unit
+that acts once a step (the output push, the line-store and left-context
+writes, the strip delay, the tag pipeline) keeps that meaning. What changes
+with ``LANES`` is stated here once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 16 lanes
+     - 8 lanes
+     - 4 lanes
+   * - core cycles a step, and a block beat in the filters
+     - 1
+     - 2
+     - 4
+   * - block rate of the input and output streams
+     - one a cycle
+     - one in 2 cycles
+     - one in 4 cycles
+   * - throughput goal, cycles a 64x64 CTU
+     - 260
+     - 520
+     - 1,040
+   * - filter kernels (luma and chroma edge, SAO lanes)
+     - all
+     - one half, shared over 2 cycles
+     - one quarter, shared over 4 cycles
+   * - line-store read issued by the step entering stage
+     - 0
+     - 3
+     - 4
+
+These do not change: the ports and their timing budgets, the pin plan and
+pin order, the register map, the 43 memories and their sizes (they follow
+the picture width and line counts, not the lanes), the clocks and modes, and
+the cycle budgets of the requirements, which are counted in ``core_clk``
+cycles at every value. The last beat of a CTU at a row port reaches the
+scheduler's counter in at most 4 cycles, a line-store read reaches the
+horizontal-edge filter in at most 6 cycles from the edge that issues it, and
+the lag compare and issue pick take one cycle. The goal figure
+``ctu_cycles_at_16_lanes`` is the measured cycles a CTU times ``LANES`` / 16,
+at most 260 at every value. The cell count falls with the shared kernels, so
+each laid-out level derives its own outline (Outline at RTL freeze).
 
 Memories
 --------
@@ -578,6 +654,42 @@ check fails on any other box. After scan, the tree, repair and the ECO the route
 layout has 126,013 cells at 0.714 utilization (run r08). The pin table below
 was worked on the estimate's shorter edges, so the frozen edges have more
 tracks than it lists.
+
+Outline of ilf_l8
+^^^^^^^^^^^^^^^^^
+
+The 8-lane RTL is frozen at commit 0a88fac. At 8 lanes the shared kernels
+leave 82,680 cells after synthesis, with 14,312.0 um2 of cell area by their
+LEF sizes, 5.6% less than at 16 lanes. The kernels themselves shrink to about
+a half, but the collectors that keep three steps of results in flight take
+much of that back. The outline is grown by the same rule as that of ``ilf``
+(60% starting utilization of the cell and macro area, four rows of margin,
+the L of 1.2:1 with the notch at the southeast).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``ilf_l8``
+     - ``ilf``
+   * - bounding box, W x H
+     - 280.80 x 233.82 um (65,656.7 um2)
+     - 284.58 x 237.06 um (67,462.5 um2)
+   * - notch, southeast
+     - 112.32 x 117.18 um, inner corner at (168.48, 117.18)
+     - 113.40 x 118.80 um, inner corner at (171.18, 118.80)
+   * - core, the L inside the margin
+     - 51,388.1 um2
+     - 52,868.5 um2
+   * - starting utilization
+     - 0.600
+     - 0.599
+
+The pin edges, the pin order along each edge, the macro arrangement and the
+placement regions are those of ``ilf``, placed by the same scripts on the
+smaller outline. ``flow/settings_ilf_l8.tcl`` reads the settings of ``ilf``
+and sets only the frozen box. The fixed macro arrangement needs a box of
+about 263.5 x 219.5 um, so the 8-lane outline has room for it on every side.
 
 Pins
 ^^^^

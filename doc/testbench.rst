@@ -50,6 +50,60 @@ process draws from its own xorshift generator seeded from ``+seed``.
 ``make bench-reset-hazard`` runs the bad case of run 13 (see Resets inside a
 transfer).
 
+The bench takes ``LANES`` from the define ``ILF_LANES`` of the level's design
+file, as the RTL does, and never overrides a parameter. ``make bench
+LEVEL=ilf_l8`` (or ``DESIGN=designs/ilf_l8.json``) builds it with that
+level's defines in ``build/bench_ilf_l8/`` and runs that file's runs, and
+the same holds for ``ilf_l4``. Every time-out that counts cycles is scaled by
+the cycles a step (``STEP_CYCLES`` = 16 / ``LANES``). ``designs/ilf_l8.json``
+has the twelve runs of ``design.json``. At 4 lanes the pipeline is four times
+slower, so ``designs/ilf_l4.json`` shrinks the repeat counts of three short
+cases (run 1 and run 12 to ``+repeat=1``, run 8 to ``+repeat=7``). The
+1920x1080 workload, the 4096-wide case and the 17-row case stay whole at
+every value, because the first measures the goal and the others are the
+size limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs 1 to 12, processor time
+     - 16 lanes
+     - 8 lanes
+     - 4 lanes
+   * - ``make bench``, lightly loaded machine
+     - 9.9 s
+     - 15.0 s
+     - 21.7 s
+   * - sign-off bench, ``--only design,bench -j 4``
+     - 13.8 s
+     - 24.5 s
+     - 25.9 to 36.5 s
+   * - ``FIGURE ctu_cycles`` (run 7)
+     - 258.65
+     - 517.04
+     - 1,034.07
+
+The 4-lane total is within the 40 s of the sign-off bench with little margin
+when the machine is loaded.
+
+At 8 and 4 lanes ``make bench`` adds run 14,
+``+test=soft_reset_sweep +case=tests/cases/s64_small +gaps=10 +stalls=20
++seed=14``. It times each SOFT_RESET from the last output push, which marks
+the end of a step, so that the reset reaches the core domain at each offset
+within the step, first with the stream always ready and then under random
+``m_axis_tready`` stalls. After each reset it checks a quiet stretch of at
+least 16 cycles, that no port accepts a transfer once the reset has reached
+the ports, that STATUS reads 0 and that the next picture comes out exact.
+The phase is not visible at the ports, so ``make bench-phase`` runs the sweep
+and the other core-reset runs (``core_reset``, ``reset_min``,
+``reset_mid_transfer``) in ``ilf_phase_tb``, a wrapper of our own outside the
+sign-off bench that reads ``u_deblock_v.phase`` and the core domain's reset.
+It fails a run where a port accepts while the core domain is in reset, and
+the sweep when a phase was never hit at a reset start. At 8 lanes each of the
+two phases was hit twice, at 4 lanes each of the four. ``make
+bench-phase-bad-case`` skips one offset and must see the sweep fail with
+``soft reset start in step phase 0 was never hit``.
+
 .. list-table::
    :header-rows: 1
 
@@ -57,7 +111,8 @@ transfer).
      - Meaning
    * - ``+test=NAME``
      - ``stream`` (default), ``workload``, ``ahb``, ``core_reset``,
-       ``hreset``, ``reset_min``, ``stress`` or ``reset_mid_transfer``.
+       ``hreset``, ``reset_min``, ``stress``, ``reset_mid_transfer`` or
+       ``soft_reset_sweep``.
    * - ``+case=DIR``
      - Case folder, relative to the project root.
    * - ``+seed=N``
@@ -66,6 +121,11 @@ transfer).
      - ``core_clk`` period; ``hclk`` is 2.5 ns.
    * - ``+repeat=N``
      - Replays of the case's pictures, back to back.
+   * - ``+pictures=N``
+     - Plays only the first N pictures of the case.
+   * - ``+rounds=N``, ``+sweep_skip=K``
+     - Rounds of the SOFT_RESET sweep, and an offset that the sweep leaves
+       out (its bad case).
    * - ``+gaps=P``, ``+gap_max=N``
      - Percent of row-port beats followed by a gap of 1 to N cycles.
    * - ``+last_gaps=P``
@@ -352,9 +412,8 @@ Throughput
 ``FIGURE ctu_cycles`` is the number of core cycles from the first row-port
 beat accepted after the ``START`` write to the last output beat, divided by
 the luma area in 64x64 units (506.25 CTUs for 1920x1080). ``FIGURE lanes``
-prints ``LANES`` of the bench package, which equals the design's default of
-16. A bench may not look inside the block, so a run with another ``LANES``
-would have to change both. The run also prints ``FIGURE cycles`` and the
+prints ``LANES`` of the bench package, which is the built value. The goal
+figure is their product over 16, at most 260 at every level. The run also prints ``FIGURE cycles`` and the
 start and end of the measured stretch in ns.
 
 Not checked

@@ -7,9 +7,14 @@ no logic of its own beyond wiring and tie-offs. Names here are the RTL's.
 Top parameters
 --------------
 
-``LANES`` (default 16) is the number of luma samples filtered per cycle. Only
-16 is implemented. ``ilf``, ``deblock_v``, ``deblock_h`` and ``sao`` stop
-elaboration with an error at any other value.
+``LANES`` is the number of luma samples filtered per cycle: 16, 8 or 4, taken
+from the define ``ILF_LANES`` (16 when it is not defined). ``ilf``,
+``deblock_v``, ``deblock_h``, ``line_store`` and ``sao`` stop elaboration
+with a message naming the accepted values at any other value. At 8 and 4
+lanes a step takes 2 or 4 cycles and ``deblock_v`` sends the step's phase and
+the cycle enable (``phase``, ``phase_advance``) to ``deblock_h``,
+``line_store`` and ``sao`` (doc/pipeline.rst, Fewer lanes). The ports of
+``ilf`` are the same at every value.
 
 Hierarchy
 ---------

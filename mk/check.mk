@@ -65,10 +65,11 @@ signoff: signoff-run
 signoff-run: signoff-build gds handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(LEVEL)
 
-# The 8-lane level, through the whole flow and the whole run. FLOW_BUILD is named, because this
+# The 8-lane level, through the whole flow, the whole run and its own checks. FLOW_BUILD is named, because this
 # make exports the build folder of its own level.
 signoff-l8:
 	$(MAKE) LEVEL=ilf_l8 FLOW_BUILD=build/ilf_l8 signoff-run
+	$(MAKE) LEVEL=ilf_l8 FLOW_BUILD=build/ilf_l8 check-own
 
 # The configurations read the layout from build/LEVEL, so a run on a build elsewhere would
 # judge another layout. This stops before the flow starts.
