@@ -37,6 +37,28 @@ repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# RESET PORT BUFFERS
+# The reset inputs also feed the dont-touch test bypass of their synchronizers, so the port
+# buffering before placement skips them and leaves them to repair, which on some outlines
+# keeps a load on the port's own wire. Sign-off wants a buffer first, so a reset input with
+# any load but a buffer gets one buffer next to its pin, in front of all its loads.
+set dbu [$block getDbUnitsPerMicron]
+set port_buffer_cell BUFx4_ASAP7_75t_R
+foreach port {core_rst_n hresetn} {
+    set bterm [$block findBTerm $port]
+    set loads [lmap iterm [[$bterm getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set logic [lmap iterm $loads { expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm} }]
+    if {![llength $logic]} continue
+    set pins [lmap iterm $loads { get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
+                                      -filter "name == [[$iterm getMTerm] getName]" }]
+    lassign [$bterm getFirstPinLocation] found x y
+    unset_dont_touch [get_cells *.u_test_bypass]
+    insert_buffer -buffer_cell $port_buffer_cell -load_pins $pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2.0}]] \
+        -buffer_name ${port}_buffer -net_name ${port}_buffered
+    set_dont_touch [get_cells *.u_test_bypass]
+}
 detailed_placement
 
 # TOUCHED NETS
