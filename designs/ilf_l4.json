@@ -70,8 +70,8 @@
     "seconds": 12,
     "plusargs": [
       "+test=stream +case=tests/cases/s64_small +repeat=1 +gaps=30 +stalls=30 +seed=1",
-      "+test=stream +case=tests/cases/s16_lag3 +lag=1 +slow=2 +slow_max=400 +gaps=10 +stalls=10 +seed=2",
-      "+test=stream +case=tests/cases/s16_lag3 +slow=21 +slow_max=600 +gaps=10 +stalls=10 +seed=3",
+      "+test=stream +case=tests/cases/s16_lag3 +lag=1 +slow=2 +slow_max=1600 +gaps=10 +stalls=10 +seed=2",
+      "+test=stream +case=tests/cases/s16_lag3 +slow=21 +slow_max=2400 +gaps=10 +stalls=10 +seed=3",
       "+test=stream +case=tests/cases/s64_17rows_lag1 +slow=1 +slow_max=600 +stalls=10 +seed=4",
       "+test=stream +case=tests/cases/w4096 +gaps=10 +stalls=10 +seed=5",
       "+test=stream +case=tests/cases/sao_edges +gaps=20 +stalls=20 +seed=6",
