@@ -116,7 +116,16 @@ of the RTL and scripts it was made from.
      - 0 gcells
      - 0
      - the r08 layout again (final DEF 81e424b9)
+   * - l8-r01 first layout of ilf_l8 and whole sign-off run
+     - c4d92c4 (RTL 0a88fac, 8 lanes)
+     - whole sign-off run, SIGNOFF FAIL (electrical, port_buffers)
+     - +37.0 (flow), +46.9 (sign-off)
+     - 0
+     - +10.0 (flow), +9.0 (sign-off, FF)
+     - 0 gcells
+     - 0
+     - 117,588 cells, 19,923 um2 of cells, box 280.80 x 233.82 um
 
 r05 and r06 are described in r05_signoff.rst, and the whole run on r06 in
 r06_signoff.rst. r07 and r08 are in r07_r08_placement_regions.rst, the whole run on r08
-in r08_signoff.rst, and the release run in release_1_0.rst.
+in r08_signoff.rst, and the release run in release_1_0.rst. l8-r01 is in l8_r01_first_layout.rst.
