@@ -201,6 +201,14 @@ with setup +37.0 ps, hold +10.0 ps at fast and no router violation, as before.
 In ``ilf`` the ports drive only buffers at that point, so the stage adds
 nothing there and the release layout is unchanged.
 
+``make route gds handoff LEVEL=ilf_l8`` then reran the ECO, the GDS and the
+hand-off views in the build folder (l8-r02, final DEF d0172518, 117,590
+cells). ``signoff run signoff/ilf_l8.toml --only electrical`` on it passed
+every item, port_buffers included; its only failure was the pending row
+that listed the miss, which nothing failed under any more, so the row was
+removed. The pin-order tables of ``ilf_l8`` were regenerated from l8-r02
+(the pins did not move).
+
 The mutant check passed, but mutant 27 (counter 5's slot-written compare
 pointing at port 1) survived at 8 lanes, where release 1.0 catches it with
 run 3. The row cores' delays of runs 2 and 3 are counts of cycles, so at 8
@@ -213,6 +221,6 @@ check gives the five survivors of release 1.0.
 Not yet done
 ------------
 
-* The whole run on the rebuilt layout with the ECO fix, with the record
-  compared, and the run with the release bars.
+* The whole run on l8-r02 with the record compared, and the run with the
+  release bars.
 * The mutant check at 8 lanes with the scaled runs 2 and 3.

@@ -126,6 +126,16 @@ of the RTL and scripts it was made from.
      - 0
      - 117,588 cells, 19,923 um2 of cells, box 280.80 x 233.82 um
 
+   * - l8-r02 ECO with the reset port buffers
+     - 96609d8 (RTL 0a88fac, 8 lanes)
+     - ECO, final DEF and GDS; sign-off electrical check passed
+     - +37.0 (flow)
+     - 0
+     - +10.0 (flow)
+     - 0 gcells
+     - 0
+     - 117,590 cells, final DEF d0172518
+
 r05 and r06 are described in r05_signoff.rst, and the whole run on r06 in
 r06_signoff.rst. r07 and r08 are in r07_r08_placement_regions.rst, the whole run on r08
-in r08_signoff.rst, and the release run in release_1_0.rst. l8-r01 is in l8_r01_first_layout.rst.
+in r08_signoff.rst, and the release run in release_1_0.rst. l8-r01 and l8-r02 are in l8_r01_first_layout.rst.
