@@ -292,4 +292,6 @@ which clears the macro rows) to hold.
      - The 16-lane synthesis gives d9a86778, release 1.0's netlist. Laid out
        by the flow of the derivative work from that netlist, ``ilf`` gives
        release 1.0's routed DEF (4eaf9538), final DEF (81e424b9) and every
-       hand-off view byte for byte, the GDS differing only in its dates
+       hand-off view byte for byte, the GDS differing only in its dates. A clean
+       clone of 6273d19 built the same netlist, routed DEF, final DEF and
+       hand-off views from its own RTL in the make check trial
