@@ -135,7 +135,17 @@ of the RTL and scripts it was made from.
      - 0 gcells
      - 0
      - 117,590 cells, final DEF d0172518
+   * - l8-r02 release run
+     - d329d82 (scripts of 96609d8, RTL 0a88fac, 8 lanes)
+     - ``make signoff-l8 SIGNOFF_ARGS=--release``, SIGNOFF PASS
+     - +46.9 (sign-off)
+     - 0
+     - +9.0 (sign-off, FF)
+     - 0 gcells
+     - 0
+     - the l8-r02 layout (final DEF d0172518), release 1.1 of ilf_l8
 
 r05 and r06 are described in r05_signoff.rst, and the whole run on r06 in
 r06_signoff.rst. r07 and r08 are in r07_r08_placement_regions.rst, the whole run on r08
-in r08_signoff.rst, and the release run in release_1_0.rst. l8-r01 and l8-r02 are in l8_r01_first_layout.rst.
+in r08_signoff.rst, and the release run in release_1_0.rst. l8-r01 and l8-r02 are in l8_r01_first_layout.rst, and the release run on
+l8-r02 in l8_r02_release.rst.
