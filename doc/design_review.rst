@@ -234,8 +234,8 @@ which clears the macro rows) to hold.
        cycle that is not a stall. The 16-lane path is unchanged.
      - The latency bench at 8 and 4 lanes on the RTL: 4 cycles for window
        columns and header reads at both (passing); on the final layout
-       netlist of ``ilf_l8`` (l8-r01), 4 and 4 (``make check-own
-       LEVEL=ilf_l8``, passing). At 16 lanes 5 and 6, as in release 1.0
+       netlist of ``ilf_l8`` (l8-r01, and again on the released l8-r02),
+       4 and 4 (``make check-own LEVEL=ilf_l8``, passing). At 16 lanes 5 and 6, as in release 1.0
    * - D2
      - The latency bench counted edges of the pipeline's gated clock. At 2
        cycles a step it would report 5 for a read of 10 core cycles and
@@ -249,7 +249,7 @@ which clears the macro rows) to hold.
      - ``make latency-bad-case``, one more flop before the data station of
        the netlist: the bench fails at 16 lanes (header read 7 cycles) and
        at 8 (reads that never reach ``above_q``), as it must; figures for
-       ``ilf`` (release netlist) and ``ilf_l8`` (l8-r01) in the own
+       ``ilf`` (release netlist) and ``ilf_l8`` (l8-r01 and l8-r02) in the own
        checks
    * - D3
      - If the pipeline enable were held for every cycle of a multi-cycle

@@ -651,7 +651,9 @@ The 8-lane level
 section Lanes). Its ports, register map, reset behaviour, pin edges, pin
 order and layers, clocks, constraints, supplies and scan chains are those of
 ``ilf``, and everything above holds for it except what this section gives.
-Figures are from l8-r01, its first layout (run record in runs/).
+Figures are from l8-r02, its released layout (run records in runs/). The
+hand-off models of l8-r02 give the same insertion delays and lead ranges as
+those of l8-r01, its first layout, to the printed digit.
 
 * Outline: a box of 280.80 x 233.82 um less a notch of 112.32 x 117.18 um at
   the southeast, whose inner corner is at (168.48, 117.18) um. The LEF is a
@@ -674,7 +676,7 @@ Figures are from l8-r01, its first layout (run record in runs/).
   ``build/ilf_l8/final.gds``. The cell name is ``ilf`` at both levels, so a
   chip uses one of them.
 
-.. list-table:: Insertion delay of the 8-lane models, minimum and maximum clock tree path (l8-r01)
+.. list-table:: Insertion delay of the 8-lane models, minimum and maximum clock tree path (l8-r02)
    :header-rows: 1
 
    * - Clock and corner
@@ -705,7 +707,7 @@ Its shorter core-clock tree puts the maximum insertion delay inside the range
 at every corner, so at this level the chip's tree may lead by the full
 maximum insertion delay on both clocks.
 
-.. list-table:: Lead of the chip's tree over the block's clock pin that meets hold at every port (l8-r01)
+.. list-table:: Lead of the chip's tree over the block's clock pin that meets hold at every port (l8-r02)
    :header-rows: 1
 
    * - Clock and corner

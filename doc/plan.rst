@@ -270,6 +270,10 @@ with ``LANES`` is stated here once.
      - 0
      - 3
      - 4
+   * - cells after synthesis (synthesis's count, 16 lanes as released)
+     - 88,390
+     - 82,680
+     - 79,555
 
 These do not change: the ports and their timing budgets, the pin plan and
 pin order, the register map, the 43 memories and their sizes (they follow
