@@ -67,3 +67,8 @@ output_ns = [0.0, 1.2]
 figure = "ctu_cycles_at_16_lanes"
 value = "bench_ctu_cycles * bench_lanes / 16"
 max = 260
+
+# The outline fixed at the 8-lane RTL freeze: box 280.80 x 233.82 um.
+[[goal]]
+figure = "die_area_um2"
+max = 65657

@@ -2,12 +2,6 @@ include = "signoff/ilf_l8.limits.toml"
 design = "designs/ilf_l8.json"
 patience = 3
 
-# Outline fixed at the 8-lane RTL freeze: bounding box 280.80 x 233.82 um. The locked limits
-# of this level carry no die-area goal yet, so the bar stands here until they do.
-[[goal]]
-figure = "die_area_um2"
-max = 65657
-
 [files]
 synth = "build/ilf_l8/synth.v"
 def = "build/ilf_l8/final.def"
