@@ -819,6 +819,66 @@ The stream's handshake pins stand in the middle of the data pins, because
 ``m_axis_tready`` enables every bit of the output buffer, which lies along the
 data pins.
 
+Spare cells
+^^^^^^^^^^^
+
+From release 1.2 the layout of ``ilf`` carries spare cells, so that a change of
+function after tape-out needs new metal and via masks only. The spares stand in
+clusters. A cluster is one row of 15 cells, 6.64 um wide (1.79 um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - NAND2x1, NOR2x1, INVx1
+     - 2 each
+     - any small function
+   * - BUFx2
+     - 1
+     - a stronger driver or a delay
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - a mux with inverted data, an AND-OR of two terms
+   * - XOR2x1
+     - 1
+     - parity, comparators, polarity swaps
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - ties the spare inputs now, constants of a change later
+   * - SDFHx1
+     - 2
+     - new register bits
+
+The flops are SDFHx1, the kind that nearly every register has after the scan
+swap (29,371 of the 32,547 scan flops of release 1.0's final layout). The gates are of drive x1 in RVT,
+strong enough for a few hundred microns of wire at ``hclk`` or for a local
+change at ``core_clk``. The ASAP7 library has no two-input mux, so the
+AOI22/OAI22 pair and the XOR stand in for one.
+
+The clusters stand on two grids. A coarse grid of 10.8 um covers the standard-cell
+area of both arms, so that no logic is more than about 8 um from a cluster.
+A fine grid, rows 5.4 um apart with clusters side by side, covers the
+register unit's ``hclk`` region and the regions of the scheduler and the row
+counters, where a change of control is most likely. A grid point whose cluster
+would touch a macro, its pin channel, a soft blockage or the core edge is left
+out. The flow places 236 clusters (3,540 cells, 423 um2, 2.0% of the 20,759 um2
+of standard cells in release 1.0's layout), 12 of them in the register
+unit's ``hclk`` region.
+
+Each spare flop's clock pin is joined at creation to the clock of its area:
+``hclk`` inside the register unit's ``hclk`` region and ``core_clk`` elsewhere.
+The tree builder then balances them with the other flops, so no register is
+unclocked and a change of a register of either domain has a flop of its clock
+at hand. The clusters are made after the first placement and before the chains
+are cut, so the spare flops are stitched like every other flop and a change
+moves only their D inputs. Spare gate inputs are tied to the cluster's tie
+cells, outputs are left open, and the gates, ties and tie nets are kept from
+optimization. The clusters are fixed in place before the timing-driven
+placement, which works around them. The scripts find them by the name prefix
+``spare_``.
+
 Power
 ^^^^^
 

@@ -9,6 +9,8 @@ global_placement -skip_io -density $stitch_density
 detailed_placement
 release_regions
 
+source flow/spares.tcl
+
 set domains [dict create core_clk {} hclk {}]
 set unclocked {}
 foreach inst [$block getInsts] {

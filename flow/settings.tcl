@@ -56,6 +56,15 @@ set core_chains 15
 set ahb_chains 1
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
+# SPARE CELLS
+# Clusters for metal-only changes, on a grid over the standard-cell area and a finer one over
+# the register unit and the control units. Each cluster is one row, 6.6 um wide.
+set spare_cells 1
+set spare_prefix spare_
+set spare_pitch 10.8
+set spare_pitch_control 5.4
+set spare_kinds {NAND2x1 2 NOR2x1 2 INVx1 2 BUFx2 1 AOI22x1 1 OAI22x1 1 XOR2x1 1 TIEHIx1 1 TIELOx1 1 SDFHx1 2}
+
 # PLACEMENT
 set place_density 0.62
 set stitch_density 0.62
