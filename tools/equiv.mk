@@ -3,6 +3,8 @@ EQUIV_DIR ?= $(FLOW_BUILD)/equiv
 EQUIV_WALL ?= 1200
 EQUIV_THREADS ?= 4
 EQUIV_FINAL_STAGE ?= final
+EQUIV_STAGES ?= $(FLOW_BUILD)/synth_stages
+EQUIV_JOB_OPTIONS ?=
 
 # The RTL ties the scan outputs low and the layout stitches the chains to them, so they are
 # left out of both designs, and scan_en is held low to keep the flops on their data inputs.
@@ -35,9 +37,9 @@ $(EQUIV_DIR)/final.v: $(FLOW_BUILD)/$(EQUIV_FINAL_STAGE).odb flow/netlist.tcl
 
 # CHECKS
 # $(call equiv_job,CASE,NETLIST,OPTIONS) prepares the folder of one case.
-equiv_job = $(EQUIV_TOOL) job --ref $(EQUIV_DIR)/ref --stages $(FLOW_BUILD)/synth_stages --netlist $(2) \
+equiv_job = $(EQUIV_TOOL) job --ref $(EQUIV_DIR)/ref --stages $(EQUIV_STAGES) --netlist $(2) \
 	--out $(EQUIV_DIR)/$(1) $(addprefix --clock ,$(EQUIV_CLOCKS)) $(addprefix --constant ,$(EQUIV_CONSTANTS)) \
-	--wall $(EQUIV_WALL) $(3)
+	--wall $(EQUIV_WALL) $(EQUIV_JOB_OPTIONS) $(3)
 
 # $(call equiv_run,CASE) runs the checker in the real path of the case's folder and leaves
 # its exit code in the shell variable status.

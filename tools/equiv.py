@@ -74,6 +74,25 @@ def mutate(text, port):
     return text[:cell.start()] + f"{cell.group(1)}{new_master}{cell.group(4)}{cell.group(5)} (" + text[cell.end():]
 
 
+# Spare flops that a metal-only change uses keep their spare names in the layout. The
+# checker's copy of the netlist gives each the name of the register that it holds in the
+# resynthesized netlist, so that the registers pair by name as the others do.
+def rename_registers(text, map_file, synth_file):
+    with open(synth_file) as file:
+        synth = file.read()
+    with open(map_file) as file:
+        pairs = [line.split() for line in file if line.strip()]
+    for spare, register in pairs:
+        found = sorted(set(re.findall(rf"\\({re.escape(register)}\$\S*)\s", synth)))
+        if len(found) != 1:
+            sys.exit(f"{len(found)} registers of {synth_file} match {register}")
+        text, count = re.subn(rf"(\s){re.escape(spare)}(\s*\()", rf"\1\\{found[0]} \2", text)
+        if count != 1:
+            sys.exit(f"the netlist has {count} instances {spare}")
+        print(f"{spare} stands as {found[0]}")
+    return text
+
+
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -92,6 +111,8 @@ def write_job(args):
         text = remove_ports(file.read(), args.remove_port)
     if args.mutate:
         text = mutate(text, args.mutate)
+    if args.rename_map:
+        text = rename_registers(text, args.rename_map, args.names_from)
     with open(os.path.join(inputs, "net.v"), "w") as file:
         file.write(text)
     shutil.copytree(args.stages, os.path.join(inputs, "stages"))
@@ -142,6 +163,8 @@ job.add_argument("--clock", action="append", required=True)
 job.add_argument("--constant", action="append", default=[])
 job.add_argument("--wall", type=int, default=1200)
 job.add_argument("--mutate", metavar="PORT")
+job.add_argument("--rename-map", metavar="FILE", help="spare instance and register name, a pair a line")
+job.add_argument("--names-from", metavar="NETLIST", help="the netlist that gives the registers full names")
 job.set_defaults(run=write_job)
 
 arguments = parser.parse_args()

@@ -21,3 +21,7 @@ place_and_route = $(PNR) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 # $(call simulate,FILES,TOP,PARAMETERS,PLUSARGS)
 simulate = $(SIM) $(1) --top $(2) $(foreach parameter,$(3),-G $(parameter)) --seed 1 $(4)
+
+# $(call spare_logic,OUT_NETLIST,TOP,KINDS,SOURCES)
+# New logic of a metal-only change, mapped onto the gate kinds of the spare clusters
+spare_logic = gatesyn tools/spare_logic.tcl $(1) $(2) '$(3)' $(4) > $(1:.v=.log) 2>&1 || { tail -20 $(1:.v=.log); exit 1; }
