@@ -645,3 +645,64 @@ Line store and left context
 Scheduler ties
   Two transfers of the same CTU row cannot both be eligible. Between rows the
   oldest row wins, so no tie remains.
+
+Register change of ``ilf_eco1``
+-------------------------------
+
+The level ``ilf_eco1`` is the layout of ``ilf`` with one change of the
+register block, made in metal and via layers on spare cells. Everything else
+at the ports and registers stays as above. Software tells the two apart by
+the revision in ``ID[7:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - ``ilf``
+     - ``ilf_eco1``
+   * - ID
+     - 0x494C4601
+     - 0x494C4602
+   * - INT_STATUS
+     - [2:0]
+     - [3] ``access_error`` added, RW1C, reset 0
+   * - INT_ENABLE
+     - [2:0]
+     - [3] added, the enable of ``access_error``, reset 0
+   * - ``irq``
+     - OR of the enabled bits [2:0]
+     - OR of the enabled bits [3:0]
+
+``INT_STATUS.access_error`` is set by every transfer that takes the two-cycle
+ERROR response, whatever the reason: an access to a hole, a non-word or
+unaligned access, a write to a read-only register, or a write of an illegal
+value to PIC_WIDTH, PIC_HEIGHT, CTU_SIZE or LAG. The bit is set at the
+``hclk`` edge that ends the first ERROR cycle, so a read in the transfer that
+follows the erroring one returns it set. ``irq`` follows one cycle later, as
+for the other bits. Transfers that complete with OKAY leave the bit as it
+is, including reads of write-only registers and writes of a legal value.
+
+Where requests meet on the new bit:
+
+W1C write and a new error in one cycle
+  A W1C write of 1 to bit 3 completes in its data phase, and the next transfer
+  cannot take ERROR before its own data phase. An erroring transfer whose
+  first ERROR cycle falls in the same cycle as the clearing write's data phase
+  is therefore not possible from one manager, but the rule of ``INT_STATUS``
+  holds for it as for the other bits: the event wins and the bit stays set.
+
+Error on a write to INT_STATUS or INT_ENABLE
+  A non-word or unaligned write to INT_STATUS or INT_ENABLE takes ERROR and
+  changes neither register, so it sets bit 3 and clears nothing.
+
+First cycle after ``hresetn``
+  A transfer whose address phase falls in the first ``hclk`` cycle after
+  ``hresetn`` rises is not taken (see above). It gets OKAY, so it does not set
+  the bit even where its address would take ERROR.
+
+IDLE and BUSY transfers
+  These get OKAY and never set the bit, whatever their address and size.
+
+``hresetn`` during an ERROR response
+  The reset clears both bits and ends the response. The bit reads 0 after the
+  reset whether or not it was set before.

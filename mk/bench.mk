@@ -23,6 +23,7 @@ BENCH_LANES := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN
 BENCH_MID_TRANSFER_RUN := +test=reset_mid_transfer +case=tests/cases/s64_small +gaps=20 +stalls=20 +seed=13
 BENCH_SWEEP_RUN := +test=soft_reset_sweep +case=tests/cases/s64_small +gaps=10 +stalls=20 +seed=14
 BENCH_EXTRA_RUNS.ilf := $(BENCH_MID_TRANSFER_RUN)
+BENCH_EXTRA_RUNS.ilf_eco1 := $(BENCH_MID_TRANSFER_RUN)
 BENCH_EXTRA_RUNS.ilf_l8 := $(BENCH_MID_TRANSFER_RUN);$(BENCH_SWEEP_RUN)
 BENCH_EXTRA_RUNS.ilf_l4 := $(BENCH_MID_TRANSFER_RUN);$(BENCH_SWEEP_RUN)
 BENCH_EXTRA_RUNS := $(BENCH_EXTRA_RUNS.$(BENCH_LEVEL))

@@ -17,12 +17,12 @@ CHECK_EARLY_JOBS ?= 3
 CHECK_ROUTED_JOBS ?= 8
 
 .PHONY: check check-parts check-function check-lanes check-layout check-early check-routed check-equiv check-own \
-        check-bad-cases signoff signoff-run signoff-l8 signoff-build constraints-bad-case lanes-bad-case
+        check-bad-cases check-eco signoff signoff-run signoff-l8 signoff-l4 signoff-build constraints-bad-case lanes-bad-case
 
 check:
 	$(MAKE) -j $(CHECK_PARTS) --output-sync=target --no-print-directory check-parts
 
-check-parts: check-function check-lanes check-layout check-early check-routed check-equiv check-own check-bad-cases
+check-parts: check-function check-lanes check-layout check-early check-routed check-equiv check-own check-bad-cases check-eco
 
 # make bench also runs the bench runs that do not fit the sign-off command's list.
 check-bad-cases: bench constraints-bad-case lanes-bad-case bench-reset-hazard port-order-check port-order-bad-case \
@@ -57,19 +57,46 @@ check-routed: signoff-build $(FLOW_BUILD)/final.def
 
 check-equiv: equiv-synth equiv-final equiv-bad-case
 
-# The whole run, on a layout built from this checkout, and then the project's own checks.
-# A release run is make signoff SIGNOFF_ARGS=--release.
-signoff: signoff-run
-	$(MAKE) check-own
+# THE METAL-ONLY CHANGE IN CI
+# The patched sources' design and bench checks, the change made on the base that this make lays
+# out, its equivalence proof, and the checks that need no routed sign-off run. The routed
+# sign-off run of the change is part of make signoff.
+CHECK_ECO_JOBS ?= 4
+
+check-eco: $(FLOW_BUILD)/final.def
+	$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) FLOW_BUILD=$(ECO_BUILD) eco-source eco-change equiv-final
+	signoff run signoff/$(ECO_LEVEL).toml -j $(CHECK_ECO_JOBS) --only lock,design,bench,frozen,structure,crossings \
+	    --out build/signoff/eco_$(ECO_LEVEL)
+
+# WHOLE RUNS
+# make signoff lays out every level from this checkout, ilf and ilf_l8 side by side and then the
+# change on ilf, and runs the whole sign-off of each with its own checks. The whole runs go one
+# at a time, because each takes up to 36 GB of the machine's 47. ilf_l4 has no layout, so its run
+# names the function checks that it has, and gatesim, which needs a netlist of the level, is not
+# run there. A release run is make signoff SIGNOFF_ARGS=--release.
+SIGNOFF_LEVELS := ilf $(ECO_LEVEL) ilf_l8
+
+signoff:
+	$(MAKE) -j 2 --output-sync=target signoff-layout-ilf signoff-layout-ilf_l8
+	$(MAKE) signoff-layout-$(ECO_LEVEL)
+	$(foreach level,$(SIGNOFF_LEVELS),$(MAKE) signoff-level-$(level) && ) true
+	$(MAKE) signoff-l4
+
+signoff-layout-%:
+	$(MAKE) --no-print-directory LEVEL=$* FLOW_BUILD=build/$* gds handoff
+
+signoff-level-%:
+	$(MAKE) --no-print-directory LEVEL=$* FLOW_BUILD=build/$* signoff-run
+	$(MAKE) --no-print-directory LEVEL=$* FLOW_BUILD=build/$* check-own
 
 signoff-run: signoff-build gds handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(LEVEL)
 
-# The 8-lane level, through the whole flow, the whole run and its own checks. FLOW_BUILD is named, because this
-# make exports the build folder of its own level.
 signoff-l8:
-	$(MAKE) LEVEL=ilf_l8 FLOW_BUILD=build/ilf_l8 signoff-run
-	$(MAKE) LEVEL=ilf_l8 FLOW_BUILD=build/ilf_l8 check-own
+	$(MAKE) signoff-layout-ilf_l8 signoff-level-ilf_l8
+
+signoff-l4:
+	signoff run signoff/ilf_l4.toml -j $(SIGNOFF_JOBS) --only design,bench,coverage,mutants --out build/signoff/ilf_l4
 
 # The configurations read the layout from build/LEVEL, so a run on a build elsewhere would
 # judge another layout. This stops before the flow starts.

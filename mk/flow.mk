@@ -66,7 +66,7 @@ previous_13_eco := 12_fill.odb
 # From the clock tree on, stages also share the report procedures, and the stitch stage makes
 # the placement regions.
 flow_inputs = flow/$(1).tcl $(FLOW_COMMON) $(if $(filter $(ROUTE_STAGES),$(1)),flow/report.tcl) \
-	$(if $(filter 6_scan_stitch,$(1)),flow/regions.tcl)
+	$(if $(filter 6_scan_stitch,$(1)),flow/regions.tcl flow/spares.tcl)
 
 $(foreach stage,$(filter-out 1_floorplan,$(STAGES)),$(eval \
 $(STAMPS)/$(stage): $(call flow_inputs,$(stage)) $(FLOW_BUILD)/$(previous_$(stage)) FORCE ; $$(stamp_inputs)))
@@ -87,8 +87,11 @@ $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/8_detail_place.odb flow/image.tcl
 $(FLOW_BUILD)/routed.def: $(FLOW_BUILD)/12_fill.odb
 	@test -f $@
 
+# A metal-only change level makes its final database by its own stages (mk/eco.mk).
+ifeq ($(filter $(LEVEL),$(ECO_LEVELS)),)
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/13_eco.odb
 	@test -f $@
+endif
 
 $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def flow/route_image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit flow/route_image.tcl > $(FLOW_BUILD)/logs/route_image.log 2>&1
@@ -128,10 +131,14 @@ flow-check: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/placed.def
 	    $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/reports/1_floorplan.txt
 
 # The same checks on the routed layout, where the tree, repair and ECO cells have joined.
+# A metal-only change keeps the chains and the floorplan of its base.
+FLOW_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+FLOW_FLOORPLAN_REPORT ?= $(FLOW_BUILD)/reports/1_floorplan.txt
+
 flow-check-routed: $(FLOW_BUILD)/final.def
 	tclsh scripts/check_slvt.tcl $(FLOW_BUILD)/final.def
 	tclsh scripts/check_floorplan.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/final.def \
-	    $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/reports/1_floorplan.txt
+	    $(FLOW_CHAINS) $(FLOW_FLOORPLAN_REPORT)
 
 # Each check must fail on its bad case, and on the items that the case breaks. The bad floorplan
 # is checked against the settings of ilf at every level, since it breaks the frozen outline too.

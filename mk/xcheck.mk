@@ -56,7 +56,9 @@ $(LAYOUT_NETLIST): $(LAYOUT_DEF) tb/layout_netlist.tcl flow/platform.tcl $(FLOW_
 
 .PHONY: xcheck xcheck-rtl xcheck-synth latency latency-rtl latency-netlist latency-bad-case scan-sim check-own
 
-check-own: flow-check flow-check-routed flow-check-cases xcheck latency latency-bad-case scan-sim
+# A metal-only change has no placement stage of its own, so its flow checks start at the final layout.
+check-own: $(if $(filter $(LEVEL),$(ECO_LEVELS)),,flow-check) flow-check-routed flow-check-cases xcheck latency \
+           latency-bad-case scan-sim
 
 # A design file that gives no RTL would leave the bench alone in the run.
 xcheck_sources = $(if $(XCHECK_RTL),$(XCHECK_RTL),$(error $(XCHECK_DESIGN) gives no RTL files))
