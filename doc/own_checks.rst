@@ -52,6 +52,12 @@ files and defines of the level's design file (``designs/ilf_l8.json``, with
 ``XCHECK_DESIGN`` and ``XCHECK_DEFINES`` set the design file and the defines
 directly.
 
+For the metal-only change, ``make check-own LEVEL=ilf_eco1`` builds the RTL from
+the patched copy of the sources and takes the change's synthesized and final
+netlists, with the scan chain description and the floorplan report of its
+base, ``build/ilf``, since the change keeps both. It leaves out the placement
+checks, because the change has no placement stage of its own.
+
 Reset from unknown
 ------------------
 

@@ -31,7 +31,7 @@ build/bench_$(ECO_LEVEL)/sources.f: $(ECO_SOURCE)/applied
 # The change fits only the base that was signed off, so make stops when a rebuilt base's final
 # DEF differs from the checksum committed at its sign-off.
 eco-base:
-	$(MAKE) --no-print-directory route LEVEL=ilf FLOW_BUILD=$(ECO_BASE)
+	$(MAKE) --no-print-directory LEVEL=ilf FLOW_BUILD=$(ECO_BASE) $(ECO_BASE)/final.def $(ECO_BASE)/final.odb
 
 eco-base-check:
 	@expected=$$(cut -d' ' -f1 $(ECO_BASE_SHA)); built=$$(sha256sum < $(ECO_BASE)/final.def | cut -d' ' -f1); \

@@ -1,6 +1,10 @@
 # LEVEL, FLOW_BUILD, FLOW_SETTINGS, RTL_FILES and RTL_DEFINES come from the top Makefile.
 STAMPS := $(FLOW_BUILD)/stamps
 
+# A metal-only change keeps the chains and the floorplan of its base.
+FLOW_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+FLOW_FLOORPLAN_REPORT ?= $(FLOW_BUILD)/reports/1_floorplan.txt
+
 SDC := constraints/ilf.sdc
 FLOW_COMMON := flow/settings.tcl $(FLOW_SETTINGS) flow/platform.tcl $(SDC) $(PNR_SETTINGS)
 
@@ -112,9 +116,14 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,ilf.lef ilf.v ilf.sdc $(HANDOFF_CORNERS
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CORNERS:%=$(HANDOFF)/ilf_%.lib) $(HANDOFF)/scan_chains.txt $(FLOW_BUILD)/final.gds
 
 # The scan stitch writes the order of every chain.
-$(HANDOFF)/scan_chains.txt: $(FLOW_BUILD)/6_scan_stitch.odb
+$(HANDOFF)/scan_chains.txt: $(FLOW_CHAINS)
 	@mkdir -p $(@D)
-	cp $(FLOW_BUILD)/scan_chains.txt $@
+	cp $< $@
+
+ifeq ($(filter $(LEVEL),$(ECO_LEVELS)),)
+$(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/6_scan_stitch.odb
+	@test -f $@
+endif
 
 $(HANDOFF_VIEWS) &: $(FLOW_BUILD)/final.odb flow/handoff.tcl $(FLOW_COMMON)
 	@mkdir -p $(HANDOFF) $(FLOW_BUILD)/logs
@@ -131,10 +140,6 @@ flow-check: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/placed.def
 	    $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/reports/1_floorplan.txt
 
 # The same checks on the routed layout, where the tree, repair and ECO cells have joined.
-# A metal-only change keeps the chains and the floorplan of its base.
-FLOW_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
-FLOW_FLOORPLAN_REPORT ?= $(FLOW_BUILD)/reports/1_floorplan.txt
-
 flow-check-routed: $(FLOW_BUILD)/final.def
 	tclsh scripts/check_slvt.tcl $(FLOW_BUILD)/final.def
 	tclsh scripts/check_floorplan.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/final.def \

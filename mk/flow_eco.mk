@@ -17,8 +17,9 @@ $(FLOW_BUILD)/eco_logic.v: $(STAMPS)/eco_logic
 $(STAMPS)/eco_change: flow/eco_change.tcl $(FLOW_COMMON) $(FLOW_BUILD)/eco_logic.v $(ECO_BASE)/final.odb $(ECO_BASE_SHA) FORCE
 	$(stamp_inputs)
 
-$(ECO_BASE)/final.odb $(ECO_BASE)/final.def: FORCE
-	$(MAKE) --no-print-directory route LEVEL=ilf FLOW_BUILD=$(ECO_BASE)
+$(ECO_BASE)/final.odb $(ECO_BASE)/final.def $(ECO_BASE)/scan_chains.txt: FORCE
+	$(MAKE) --no-print-directory LEVEL=ilf FLOW_BUILD=$(ECO_BASE) $(ECO_BASE)/final.def $(ECO_BASE)/final.odb \
+	    $(ECO_BASE)/scan_chains.txt
 
 $(FLOW_BUILD)/eco_unrouted.def: $(STAMPS)/eco_change
 	@$(MAKE) --no-print-directory eco-base-check
@@ -45,4 +46,12 @@ $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/eco_routed_scratch.def $(FLOW_BUILD)/eco_
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.def flow/eco_final.tcl
 	$(call place_and_route,flow/eco_final.tcl,$(FLOW_BUILD)/logs/eco_final.log)
+endif
+
+# Setup and hold through the new logic, from the flow's own extraction
+ifeq ($(LEVEL),$(ECO_LEVEL))
+eco-timing: $(FLOW_BUILD)/reports/eco_timing.txt
+
+$(FLOW_BUILD)/reports/eco_timing.txt: $(FLOW_BUILD)/final.odb flow/eco_timing.tcl
+	$(call place_and_route,flow/eco_timing.tcl,$(FLOW_BUILD)/logs/eco_timing.log)
 endif
