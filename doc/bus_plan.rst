@@ -8,9 +8,9 @@ Stations are plain registers that cut a bus into segments, and every segment
 must close in one ``core_clk`` cycle (952 ps). The handshake crossings between
 ``core_clk`` and ``hclk`` are the exception and carry no station. This note
 gives each bus with its stations and the reasons for them, then the measured
-segments. The figures come from the routed layout of run r08, the layout of
-release 1.0, whose units the placer puts by the plan (Design plan, Logic
-placement).
+segments. The figures come from the routed layout of run r09, the layout of
+release 1.0's netlist with the spare-cell clusters (Design plan, Spare cells),
+whose units the placer puts by the plan (Design plan, Logic placement).
 
 Buses and stations
 ------------------
@@ -149,13 +149,16 @@ layout stages. It reads the stage named by ``BUS_PLAN_STAGE`` (``final`` if
 unset) from ``FLOW_BUILD``, extracts parasitics from the routed wires, and
 writes ``BUS_PLAN_OUT`` (``reports/bus_plan.rst`` of the build folder if
 unset). ``make bus-plan`` writes them into this folder in about half a minute.
-The tables below come from the final stage (after the ECO) of run r08.
+The tables below come from the final stage (after the ECO) of run r09.
 
-Results for run r08
+Results for run r09
 -------------------
 
-Every segment meets setup at the slow corner, and none holds the block's
-worst path. The thinnest are those below.
+Every segment but one meets setup at the slow corner. ``m_axis_tready`` to
+the output buffer misses by 12 ps in these tables, while the report of the
+final layout stage, which times the slow and fast corners together, gives a
+worst ``core_clk`` setup slack of 17.2 ps for the whole block. The thinnest
+segments are those below.
 
 .. list-table::
    :header-rows: 1
@@ -163,29 +166,30 @@ worst path. The thinnest are those below.
    * - Segment
      - Slack (ps)
      - Distance (um)
-   * - ``row6`` pins to port 6
-     - 77
-     - 33
    * - ``m_axis_tready`` to the output buffer
-     - 78
-     - 30, one pin to 584 register inputs
+     - -12
+     - 34, one pin to 584 register inputs
+   * - line-store address station to the chroma banks
+     - 90
+     - 148
+   * - line-store address station to the luma banks
+     - 95
+     - 100
    * - counters to ``ref_progress`` pins
-     - 102
-     - 9
-   * - slot done to row counters
-     - 116
-     - 32
-   * - ``above_word_q`` to the write buffer
-     - 121
-     - 9
-   * - handshake destination to pending configuration
      - 123
-     - 5
+     - 4
+   * - ``row7`` pins to port 7
+     - 132
+     - 13
+   * - ``row5`` pins to port 5
+     - 134
+     - 15
 
 Run r06, without placement regions, had seven segments under 100 ps, the
-thinnest 79 ps (runs/r07_r08_placement_regions.rst gives both sets). The
+thinnest 79 ps, and r08 had two, the thinnest 77 ps
+(runs/r07_r08_placement_regions.rst gives both sets). r09 has three. The
 median places of the registers that carry each unit's name in the placed DEF
-of r08 (the die box is 284.6 x 237.1 um, the notch starts at x = 171.2 um
+of r09 (the die box is 284.6 x 237.1 um, the notch starts at x = 171.2 um
 below y = 118.8 um) are:
 
 .. list-table::
@@ -199,40 +203,40 @@ below y = 118.8 um) are:
      - 17, 224
    * - ``u_scheduler``
      - northwest corner
-     - 119, 221
+     - 118, 220
    * - ``u_deblock_v``
      - northwest corner
-     - 32, 149
+     - 33, 149
    * - ``u_deblock_h``
      - near the inner corner
      - 63, 111
    * - ``u_sao``
      - towards the inner corner
-     - 119, 127
+     - 120, 127
    * - ``u_axis_out``
      - notch's north-facing edge
-     - 242, 124
+     - 245, 124
    * - ``u_row_counters``
      - upper arm's east edge
-     - 279, 179
+     - 280, 190
 
 * The ``hclk`` registers of ``u_ahb_regs`` stand at their pins. The AHB-Lite
-  segments run 20 um and 59 um, with 629 ps and 641 ps to spare. The
-  configuration crossing spans 264 um to the scheduler's side, within its
-  952 ps bound with 400 ps to spare. The core side of the status crossing
+  segments run 18 um and 57 um, with 676 ps and 665 ps to spare. The
+  configuration crossing spans 261 um to the scheduler's side, within its
+  952 ps bound with 298 ps to spare. The core side of the status crossing
   started with the row counters but the timing-driven placement moved it
-  towards the ``hclk`` side, so the counts travel 231 um to it in one core
-  cycle (167 ps to spare) and the crossing itself 48 um.
-* The output buffer lies along its pins. The stream pins are 23 um from it,
-  and ``m_axis_tready`` reaches the buffer, spread along 100 um, with 78 ps
-  to spare, 20 ps less than in r06, where the buffer was packed at the inner
-  corner.
+  towards the ``hclk`` side, so the counts travel 224 um to it in one core
+  cycle (197 ps to spare) and the crossing itself 37 um.
+* The output buffer lies along its pins. The stream pins are 27 um from it,
+  and ``m_axis_tready`` reaches the buffer, spread along 100 um, 12 ps late.
+  It had 78 ps to spare in r08 and 98 ps in r06, where the buffer was packed
+  at the inner corner.
 * The line-store address register and its station both stand at the inner
-  corner. The way from the sequencer (93 um) and the way to the banks (102 um
-  to the luma banks, 146 um to the chroma banks) are cut there, and the
-  longest segment is 146 um against 151 um in r06.
+  corner. The way from the sequencer (94 um) and the way to the banks (100 um
+  to the luma banks, 148 um to the chroma banks) are cut there, and the
+  longest segment is 148 um against 151 um in r06.
 * ``u_deblock_v`` has a region for its skid buffer only, in the northwest
-  corner where the chains meet (stations 3 and 4 are 10 um and 34 um from
+  corner where the chains meet (stations 3 and 4 are 10 um and 33 um from
   it). The rest of the unit lies south of the corner, between the west-leg
   ports and the left-context and strip-delay SRAMs.
 

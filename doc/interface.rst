@@ -623,9 +623,10 @@ START and the picture barrier
   accepted, and ``PIC_COUNT`` counts it.
 
 Access right after ``hresetn``
-  A transfer whose address phase falls in the first ``hclk`` cycle after
-  ``hresetn`` rises, while the synchronizer still holds the reset, is not
-  taken. It gets OKAY with no wait state and changes nothing.
+  The synchronizer holds the reset until the second ``hclk`` edge after
+  ``hresetn`` rises. A transfer whose address phase ends at either of those
+  two edges is not taken. It gets OKAY with no wait state and changes
+  nothing.
 
 Non-word accesses to checked registers
   A non-word or unaligned write to PIC_WIDTH, PIC_HEIGHT, CTU_SIZE or LAG
@@ -696,9 +697,9 @@ Error on a write to INT_STATUS or INT_ENABLE
   changes neither register, so it sets bit 3 and clears nothing.
 
 First cycle after ``hresetn``
-  A transfer whose address phase falls in the first ``hclk`` cycle after
-  ``hresetn`` rises is not taken (see above). It gets OKAY, so it does not set
-  the bit even where its address would take ERROR.
+  A transfer whose address phase ends at one of the first two ``hclk`` edges
+  after ``hresetn`` rises is not taken (see above). It gets OKAY, so it does
+  not set the bit even where its address would take ERROR.
 
 IDLE and BUSY transfers
   These get OKAY and never set the bit, whatever their address and size.

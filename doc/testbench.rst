@@ -406,6 +406,38 @@ high between them, but after each picture ``picture_done`` must be set and
 ``PIC_COUNT`` exact 12 ``hclk`` cycles after the last beat, and once cleared
 the bit must stay clear until the next picture ends.
 
+Registers of ilf_eco1
+^^^^^^^^^^^^^^^^^^^^^
+
+The bench of ``ilf_eco1`` is the bench above with eco/ilf_eco1.patch applied,
+which ``make eco-source`` does in a copy under ``build/ilf_eco1/src``. Its model
+sets ``INT_STATUS.access_error`` on every transfer that it expects to take ERROR,
+clears it on a W1C write with bit 3 set and on ``hresetn``, and every read of
+``INT_STATUS`` in all twelve runs compares bit 3 with it. The ``ahb`` run adds:
+
+* each ERROR kind between a clear and a read, back to back: holes (0x030,
+  0x03C, 0x060, 0x800, 0xFFC), sizes 0, 1 and 3, unaligned words, writes to
+  ID, STATUS, PIC_COUNT and FILTEREDn, and two illegal values for each
+  checked register;
+* a non-word or unaligned write of ones to ``INT_STATUS`` or ``INT_ENABLE``,
+  which must clear and change nothing and set bit 3;
+* OKAY transfers from a clear and from a set bit, which must leave it: reads
+  of every register, legal writes, IDLE and BUSY transfers to holes and as
+  W1C writes, and unselected transfers;
+* a clear right after an error and an error right after a clear, the nearest
+  that one manager comes to a W1C write and a new error in one cycle;
+* ``INT_ENABLE`` bit 3 read back, and ``irq`` one cycle after the bit or the
+  enable rises and falls, low while only bits 2 to 0 are enabled;
+* ``hresetn`` in the first ERROR cycle of a hole read with bit 3 set and
+  enabled: the response ends with OKAY, hole accesses in the first two address
+  phases after the release get OKAY and set nothing, and both registers then
+  read 0 with ``irq`` low;
+* the ID value 0x494C4602.
+
+The patched bench fails on the unpatched register block: the ``ahb`` run
+reports ``ID reads 494c4601`` first, and with the ID alone patched, 116 errors
+on bit 3.
+
 Throughput
 ^^^^^^^^^^
 
