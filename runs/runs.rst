@@ -144,8 +144,41 @@ of the RTL and scripts it was made from.
      - 0 gcells
      - 0
      - the l8-r02 layout (final DEF d0172518), release 1.1 of ilf_l8
+   * - r09 spare cells
+     - 07682a0 (RTL and netlist of release 1.0)
+     - ECO, final DEF and GDS; record written by ``--only
+       placement,routing,slack,power --record``
+     - +18.7 (sign-off; +17.2 flow)
+     - 0
+     - +9.7 (sign-off, FF)
+     - 0 gcells
+     - 0
+     - 127,044 cells, 20,834 um2 of cells with 423 um2 of spares, final DEF
+       7216d7d1
+   * - r09 release run
+     - 706a230 (scripts of 07682a0)
+     - ``make signoff-run SIGNOFF_ARGS=--release``, 26 checks passed by
+       4,303 s; the constraint audit unfinished (the first attempt stopped
+       when the disk filled, the second at the session's end)
+     - +18.7 (sign-off)
+     - 0
+     - +9.7 (sign-off, FF)
+     - 0 gcells
+     - 0
+     - the r09 layout
+   * - eco1-r01 access_error in metal
+     - 1c06713 (patched copy of the sources)
+     - change on r09's spares, final DEF; lock, design, bench, structure,
+       crossings, frozen and the equivalence proof pass
+     - +18.0 (sign-off)
+     - 0
+     - +9.7 (sign-off, FF)
+     - 
+     - 0 (router on the 64 changed nets)
+     - r09's cells, 0 added, moved or resized; final DEF e4f04209
 
 r05 and r06 are described in r05_signoff.rst, and the whole run on r06 in
 r06_signoff.rst. r07 and r08 are in r07_r08_placement_regions.rst, the whole run on r08
 in r08_signoff.rst, and the release run in release_1_0.rst. l8-r01 and l8-r02 are in l8_r01_first_layout.rst, and the release run on
-l8-r02 in l8_r02_release.rst.
+l8-r02 in l8_r02_release.rst. r09 and its runs are in r09_spares.rst, and eco1-r01 in
+eco1_r01.rst.
