@@ -295,3 +295,96 @@ which clears the macro rows) to hold.
        hand-off view byte for byte, the GDS differing only in its dates. A clean
        clone of 6273d19 built the same netlist, routed DEF, final DEF and
        hand-off views from its own RTL in the make check trial
+
+Review of the spare-cell plan and the metal-only change
+--------------------------------------------------------
+
+The plan's section on spare cells and the first metal-only change (release
+1.2) was reviewed by reading the requirements, the whole plan and the
+released project, for faults in operation, at limits and mode changes, and
+against the budgets. It found five faults, all taken into the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - Spare flops made between global and detailed placement come after the
+       stitch stage has written the chain list. The floorplan and scan check
+       then fails every spare flop as in no chain, and a change that uses one
+       would need the chains stitched again.
+     - high
+     - The clusters are made after the first placement and before the chains
+       are cut, so the spare flops are stitched like every other flop. A
+       change moves only the D input of a spare flop.
+     - On r09 the 472 spare flops stand in the 16 chains (``scan_chains.txt``),
+       and the floorplan and scan check and the scan shift simulation pass
+       (``make check-own``). The change moves the D inputs of two ``hclk``
+       spare flops and nothing else of the chains
+   * - E2
+     - A spare flop with a tied clock pin is an unclocked register, which
+       fails ``constrained``. A spare in the register unit on ``core_clk``
+       would give an unlisted crossing once an ``hclk`` register is built on
+       it, and a clock pin moved in metal is a sink that the tree never
+       balanced.
+     - high
+     - Each spare flop takes the clock of its area at creation, ``hclk`` in
+       the register unit's ``hclk`` region and ``core_clk`` elsewhere, and
+       the tree builder balances it. The change takes ``hclk`` spares alone
+       for ``hclk`` registers.
+     - r09: 24 ``hclk`` and 448 ``core_clk`` spare flops. ``constrained``
+       passed in the early run on r09's placed DEF, and ``crossings`` and
+       ``equiv`` in r09's release run, whose audit (``constrained`` and
+       ``clocks`` among it) has not finished; ``crossings`` (8 of 8) on
+       ``ilf_eco1``, whose final netlist the equivalence checker proved equal
+       to its RTL. Insertion delays and the lead range are measured again on
+       r09 in the integration notes
+   * - E3
+     - The new layout of ``ilf`` changes its final DEF, so the checksum of
+       the port-order tables fails, the recorded figures of ``ilf`` no longer
+       fit (cell area moves by about the 2% of the record's bar), release
+       1.0 no longer repeats from main, and ``ilf_l8``, whose settings source
+       those of ``ilf``, would take the spares too.
+     - high
+     - The new layout is release 1.2 of ``ilf``, and release 1.0 stays
+       buildable from its commit. The port-order and bus-plan tables are
+       made again and the record is written again from the new layout's
+       sign-off run, with each moved figure explained. ``ilf_l8`` turns the
+       spare stage off in its settings.
+     - The record of ``ilf`` written again from r09
+       (runs/r09_spares.rst); ``make port-order-check`` on r09; ``ilf_l8``
+       rebuilt with the present scripts gives l8-r02's synthesized netlist
+       (51b5a78e), routed DEF (94c9268b) and final DEF (d0172518) byte for
+       byte
+   * - E4
+     - ``make signoff`` builds the base and makes the change on it, and
+       ``[frozen]`` compares only with that fresh base. A later edit of a
+       shared stage moves the base's cells, ``frozen`` still passes, and the
+       metal masks of the change no longer fit the base that was signed off.
+     - high
+     - The base's final DEF checksum is committed at its sign-off
+       (eco/ilf_eco1_base.sha256), and make stops before the change when a
+       rebuilt base differs.
+     - ``make eco-base-check ECO_BASE=build/ilf_e4`` on a base built with
+       ``hold_margin`` at 6 ps instead of 5 stops with "build/ilf_e4/final.def
+       (839efb1d) is not the signed-off base of ilf_eco1 (7216d7d1)"; the
+       change's first stage runs the same check
+   * - E5
+     - A detailed route of the whole design after the edit, a second routed
+       sign-off run and a second equivalence proof would put CI at about an
+       hour, and a whole-design route also moves held wires and clock
+       trunks.
+     - medium
+     - The change routes only its own nets, with every other net held as
+       fixed metal. CI runs for ``ilf_eco1`` the change, its equivalence
+       proof and the checks that need no routed sign-off run (lock, design,
+       bench, frozen, structure, crossings). Its routed sign-off run is part
+       of ``make signoff``.
+     - The change stage takes 1 minute 27 seconds and reroutes 64 nets;
+       ``frozen`` passes on the base layers and on M8, M9, V7 and V8
+       (runs/eco1_r01.rst). make check's time is in the README

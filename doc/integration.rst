@@ -10,8 +10,10 @@ ASAP7, an L-shaped outline whose southeast notch is left to the frame-store
 writer.
 
 The contracts at the ports are fixed in Interface, and we cite its sections
-rather than repeat them. Figures name their run. They come from r08, the layout
-of release 1.0, and the sign-off runs on it.
+rather than repeat them. Figures name their run. Those of the layout and its
+hand-off views come from r09, release 1.0's netlist laid out with spare-cell
+clusters (Design plan, Spare cells). Power, IR drop and shift timing come from
+the sign-off run on r08, the layout of release 1.0.
 
 Block and hand-off views
 ------------------------
@@ -29,7 +31,7 @@ stand on five edges:
 - the row counters on the east edge of the upper arm,
 - AHB-Lite, ``irq``, scan, clocks and resets on the south edge of the west leg.
 
-Pin order gives the position of every pin of r08.
+Pin order gives the position of every pin of r09.
 
 This block is the 16-lane level. The 8-lane level ``ilf_l8`` has the same
 ports, pin edges and pin order on a smaller outline, at half the throughput,
@@ -63,7 +65,8 @@ elaboration at any value but 16, 8 and 4.
        and insertion delay of both clocks.
    * - netlist
      - ``ilf.v``
-     - The final netlist with scan chains, clock tree, repair and ECO cells.
+     - The final netlist with scan chains, spare cells, clock tree, repair and
+       ECO cells.
        Taps and fill are left out.
    * - SPEF
      - ``ilf_slow.spef``, ``ilf_typical.spef``, ``ilf_fast.spef``
@@ -121,7 +124,7 @@ clock pin earlier than the chip's own flops, so that the block's port
 registers and the chip's flops take the same edge. Timing at the ports gives
 the range that this lead must keep.
 
-.. list-table:: Clock figures of the Liberty models, 40 ps transition at the clock pin (r08)
+.. list-table:: Clock figures of the Liberty models, 40 ps transition at the clock pin (r09)
    :header-rows: 1
 
    * - Clock and corner
@@ -130,35 +133,35 @@ the range that this lead must keep.
      - Insertion delay, minimum (ps)
      - Insertion delay, maximum (ps)
    * - ``core_clk`` slow
-     - 875.2
-     - 151.2, 139.2
-     - 158.0
-     - 447.0
+     - 926.2
+     - 153.3, 166.7
+     - 169.4
+     - 410.9
    * - ``core_clk`` typical
-     - 633.6
-     - 95.0, 116.7
-     - 118.4
-     - 362.3
+     - 712.0
+     - 128.5, 150.6
+     - 129.5
+     - 329.6
    * - ``core_clk`` fast
-     - 593.1
-     - 88.0, 109.3
-     - 96.0
-     - 311.4
+     - 673.5
+     - 122.9, 143.5
+     - 107.2
+     - 281.7
    * - ``hclk`` slow
-     - 1122.5
-     - 110.5, 91.8
-     - 140.1
-     - 166.9
+     - 1362.2
+     - 111.1, 91.9
+     - 159.0
+     - 194.6
    * - ``hclk`` typical
-     - 774.4
-     - 71.5, 66.5
-     - 107.7
-     - 132.2
+     - 919.8
+     - 70.9, 67.8
+     - 122.8
+     - 158.4
    * - ``hclk`` fast
-     - 582.6
-     - 50.6, 50.9
-     - 88.6
-     - 111.7
+     - 673.7
+     - 49.5, 52.7
+     - 100.8
+     - 135.9
 
 Row cores
 ---------
@@ -385,8 +388,8 @@ uncertainty is 8 ps. In shift mode every budget is 1.0 ns at the 10 ns period.
 
 The resets have no budget. They are asynchronous at the pins, and inside the
 block each is bounded to one period of its own clock up to its synchronizer.
-The Liberty models still carry a setup arc on each reset pin (82.6 ps on
-``core_rst_n`` and -106.5 ps on ``hresetn`` at slow, r08), which a chip that
+The Liberty models still carry a setup arc on each reset pin (-5.2 ps on
+``core_rst_n`` and 30.1 ps on ``hresetn`` at slow, r09), which a chip that
 releases its resets asynchronously need not meet.
 
 Liberty arcs
@@ -394,8 +397,9 @@ Liberty arcs
 
 The tables below give the Liberty figures of a few ports of each interface
 at 40 ps transition on the clock and data pins and 4 fF on outputs, the load
-of the constraints (every output allows at least 92.16 fF). They were read
-from the r08 models with ``scripts/liberty_arcs.tcl``, which prints every arc
+of the constraints (every output allows at least 92.16 fF, except
+``m_axis_tdata[30]`` with 23.04 fF). They were read from the r09 models with
+``scripts/liberty_arcs.tcl``, which prints every arc
 of the named ports at that operating point, for example::
 
     tclsh scripts/liberty_arcs.tcl build/ilf/handoff/ilf_slow.lib \
@@ -408,7 +412,7 @@ block, and an output its clock-to-output less that delay. The margin is the
 period less the budget, less that inside share, and the setup uncertainty is
 still to come out of it.
 
-.. list-table:: Setup and late clock-to-output at slow, insertion delay 447.0 ps on core_clk and 166.9 ps on hclk (r08)
+.. list-table:: Setup and late clock-to-output at slow, insertion delay 410.9 ps on core_clk and 194.6 ps on hclk (r09)
    :header-rows: 1
 
    * - Port
@@ -419,58 +423,58 @@ still to come out of it.
      - Margin (ps)
    * - ``row0_data[0]``
      - setup
-     - -114.7
-     - 332.3
+     - -126.5
+     - 284.4
      - 522
-     - 189.7
+     - 237.6
    * - ``row7_valid``
      - setup
-     - -27.3
-     - 419.7
+     - -111.3
+     - 299.6
      - 522
-     - 102.3
+     - 222.4
    * - ``row3_ready``
      - clock to output
-     - 579.2
-     - 132.2
+     - 564.8
+     - 153.9
      - 522
-     - 389.8
+     - 368.1
    * - ``m_axis_tdata[0]``
      - clock to output
-     - 570.7
-     - 123.7
+     - 577.0
+     - 166.1
      - 572
-     - 448.3
+     - 405.9
    * - ``m_axis_tvalid``
      - clock to output
-     - 544.3
-     - 97.3
+     - 541.3
+     - 130.4
      - 572
-     - 474.7
+     - 441.6
    * - ``m_axis_tready``
      - setup
-     - 82.8
-     - 529.8
+     - 142.3
+     - 553.2
      - 572
-     - 42.2
+     - 18.8
    * - ``ref_progress0[0]``
      - clock to output
-     - 576.0
-     - 129.0
+     - 573.7
+     - 162.8
      - 432
-     - 303.0
+     - 269.2
    * - ``haddr[0]``
      - setup
-     - 255.8
-     - 422.7
+     - 235.1
+     - 429.7
      - 1300
-     - 877.3
+     - 870.3
    * - ``hrdata[0]``
      - clock to output
-     - 630.8
-     - 463.9
+     - 632.4
+     - 437.8
      - 1300
-     - 836.1
+     - 862.2
 
 Hold is tightest at the fast corner. There an input's hold arc must stay
 under the lead, since the chip may launch from a flop on the same edge with no
@@ -478,7 +482,7 @@ delay, and an output's early clock-to-output must exceed it. The 8 ps hold
 uncertainty is still to come out of the margin. At slow every margin below is
 larger.
 
-.. list-table:: Hold and early clock-to-output at fast, insertion delay 311.4 ps on core_clk and 111.7 ps on hclk (r08)
+.. list-table:: Hold and early clock-to-output at fast, insertion delay 281.7 ps on core_clk and 135.9 ps on hclk (r09)
    :header-rows: 1
 
    * - Port
@@ -487,83 +491,87 @@ larger.
      - Margin (ps)
    * - ``row0_data[0]``
      - hold
-     - 160.3
-     - 151.1
+     - 174.1
+     - 107.6
    * - ``row7_valid``
      - hold
-     - 138.5
-     - 172.9
+     - 152.1
+     - 129.6
    * - ``row3_ready``
      - early clock to output
-     - 311.2
-     - -0.2
+     - 316.5
+     - 34.8
    * - ``m_axis_tdata[0]``
      - early clock to output
-     - 309.8
-     - -1.6
+     - 326.7
+     - 45.0
    * - ``m_axis_tvalid``
      - early clock to output
-     - 303.3
-     - -8.1
+     - 307.0
+     - 25.3
    * - ``m_axis_tready``
      - hold
-     - 155.2
-     - 156.2
+     - 153.3
+     - 128.4
    * - ``ref_progress0[0]``
      - early clock to output
-     - 318.9
-     - 7.5
+     - 320.2
+     - 38.5
    * - ``haddr[0]``
      - hold
-     - 14.5
-     - 97.2
+     - 33.7
+     - 102.2
    * - ``hrdata[0]``
      - early clock to output
-     - 206.6
-     - 94.9
+     - 211.7
+     - 75.8
 
 Lead of the chip's clock
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-A lead of the full maximum insertion delay is too much on ``core_clk``. At fast
-the early clock-to-output of several outputs lies below it, by up to 37.7 ps
-(``ref_progress5[2]``), and four of the ports in the table above miss hold once
-the 8 ps uncertainty is taken out. The budgets count from the mean arrival at
-the port registers, which the models do not give. It lies earlier, since the
-layout's hold timing counts from it and passes. The chip's tree must therefore
-lead the block's clock pin by an amount within the range below, taken over
-every port arc of the r08 models at the operating point above. The least lead
-is the greatest hold arc plus 8 ps, and the greatest lead the least early
-clock-to-output less 8 ps. Setup at the rated periods allows a wider range at
-every corner, with the setup uncertainty taken out.
+A lead of the full maximum insertion delay is too much on ``core_clk`` at
+slow. There ``m_axis_tready`` keeps 18.8 ps in the setup table above, and the
+30 ps setup uncertainty turns that into a miss of 11.2 ps. Hold allows the
+full lead at every corner, at fast with 2.3 ps to spare (``ref_progress0[13]``)
+once the 8 ps uncertainty is taken out. The budgets count from the mean
+arrival at the port registers, which the models do not give. It lies earlier,
+since the layout's timing counts from it and passes. The chip's tree must
+therefore lead the block's clock pin by an amount within the range below,
+taken over every port arc of the r09 models at the operating point above. The
+least lead is the greatest hold arc plus 8 ps, and the greatest lead the least
+early clock-to-output less 8 ps. Setup at the rated periods allows a wider
+range at every corner but one, with the setup uncertainty taken out. On
+``core_clk`` at slow the setup arc of ``m_axis_tready`` limits the lead to
+399.7 ps.
 
-.. list-table:: Lead of the chip's tree over the block's clock pin that meets hold at every port (r08)
+.. list-table:: Lead of the chip's tree over the block's clock pin that meets hold at every port (r09)
    :header-rows: 1
 
    * - Clock and corner
      - Least lead (ps)
      - Greatest lead (ps)
    * - ``core_clk`` slow
-     - 286.8 (``scan_in[9]``)
-     - 426.6 (``ref_progress3[10]``)
+     - 305.0 (``scan_in[7]``)
+     - 468.6 (``ref_progress0[11]``)
    * - ``core_clk`` typical
-     - 210.8 (``scan_in[9]``)
-     - 324.0 (``ref_progress3[10]``)
+     - 227.4 (``scan_in[7]``)
+     - 352.6 (``ref_progress0[13]``)
    * - ``core_clk`` fast
-     - 178.7 (``scan_in[13]``)
-     - 265.7 (``ref_progress5[2]``)
+     - 187.9 (``scan_in[7]``)
+     - 284.0 (``ref_progress0[13]``)
    * - ``hclk`` slow
-     - 82.4 (``hwdata[4]``)
-     - 283.5 (``irq``)
+     - 110.1 (``hwdata[11]``)
+     - 305.2 (``scan_out[15]``)
    * - ``hclk`` typical
-     - 71.7 (``hwdata[12]``)
-     - 203.2 (``irq``)
+     - 91.3 (``hwdata[11]``)
+     - 218.1 (``irq``)
    * - ``hclk`` fast
-     - 68.7 (``hwdata[12]``)
-     - 157.4 (``irq``)
+     - 80.7 (``hwdata[11]``)
+     - 166.6 (``irq``)
 
-On ``hclk`` the maximum insertion delay lies within the range at every
-corner.
+The maximum insertion delay lies within the range at every corner on both
+clocks. On ``core_clk`` at slow only a lead from 305.0 ps to 399.7 ps also
+meets setup.
 
 Power
 -----
@@ -610,34 +618,35 @@ to 14 are clocked by ``core_clk`` and chain 15 by ``hclk``. In shift,
 100 MHz in phase. In functional use both are low. ``test_mode`` also bypasses
 the reset synchronizers and forces every clock gate open.
 
-.. list-table:: Scan chains (r08)
+.. list-table:: Scan chains (r09)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops each
      - At ``scan_out``
-   * - 0, 2, 5, 7, 10, 12
+   * - 0, 1, 3, 5, 7, 9, 11, 13
      - ``core_clk``
-     - 2,141
+     - 2,171
      - inverted
-   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
+   * - 2, 4, 6, 8, 10, 12, 14
      - ``core_clk``
-     - 2,142
+     - 2,172
      - as shifted in
    * - 15
      - ``hclk``
-     - 423
+     - 447
      - inverted
 
 Every scan flop inverts, so a chain of odd length returns the stream inverted.
-The 32,547 flops take 2,142 shift cycles to load, 21.4 us at 100 MHz.
-``scan_chains.txt`` in the hand-off lists every flop in its chain. The shift
-check of Own checks, section Scan shift, passed on the r08 final netlist.
+The 33,019 flops, 472 of them spare flops, take 2,172 shift cycles to load,
+21.7 us at 100 MHz. ``scan_chains.txt`` in the hand-off lists every flop in
+its chain. The shift check of Own checks, section Scan shift, passed on the
+r08 final netlist.
 
 ``scan_en`` is static in functional use and must be held at 0 there. The
-Liberty models time it for functional clocks, with a setup arc of 2847.2 ps on
-``core_clk`` and 968.3 ps on ``hclk`` at slow (r08). A functional timing of
+Liberty models time it for functional clocks, with a setup arc of 2590.6 ps on
+``core_clk`` and 1083.4 ps on ``hclk`` at slow (r09). A functional timing of
 the chip would report the first as a violation unless ``scan_en`` is held by
 case analysis. ``test_mode`` has no arcs in the models, which hold it at 0.
 Shift timing is not in the hand-off. The sign-off run times shift mode at
@@ -733,3 +742,42 @@ maximum insertion delay on both clocks.
      - 162.4 (``scan_out[15]``)
 
 Power, IR drop and the scan chains of the 8-lane layout are in its run record.
+
+The metal-only change ilf_eco1
+------------------------------
+
+``ilf_eco1`` is r09 with one change of the register block, made on r09's spare
+cells in metal and via layers (runs/eco1_r01.rst). The chip team sees it at
+the registers and at ``irq`` alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r09 (``ilf``)
+     - eco1-r01 (``ilf_eco1``)
+   * - ID
+     - 0x494C4601
+     - 0x494C4602
+   * - ``INT_STATUS`` bit 3
+     - reads 0
+     - ``access_error``, RW1C, set by every transfer that takes ERROR
+   * - ``INT_ENABLE`` bit 3
+     - reads 0, ignores writes
+     - enable of ``access_error``
+   * - ``irq``
+     - OR of the enabled bits 2 to 0
+     - OR of the enabled bits 3 to 0
+
+Interface, section Register change of ilf_eco1, gives the rules. Software that
+enables only bits 2 to 0 sees no difference but the ID.
+
+Ports, pins, the outline, the LEF abstract and the base layers are r09's, and
+so are the clock trees: the change adds no cell and moves none, and its two
+registers are spare flops that the tree already balanced. The clock figures
+and the lead range above therefore hold for ``ilf_eco1`` as measured on r09.
+The outputs ``hrdata[0]``, ``hrdata[1]``, ``hrdata[3]`` now pass new gates ahead
+of their output buffers, and the hand-off models of ``ilf_eco1``
+(``build/ilf_eco1/handoff``) give their arcs. The change needs new masks for M2 to M7 and the cuts V1 to V6,
+whose shapes it changes on 64 nets. M8, M9, V7, V8 and the base layers keep
+r09's masks.

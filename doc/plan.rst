@@ -879,6 +879,29 @@ optimization. The clusters are fixed in place before the timing-driven
 placement, which works around them. The scripts find them by the name prefix
 ``spare_``.
 
+Metal-only changes
+^^^^^^^^^^^^^^^^^^
+
+A change of function after tape-out is made on the signed-off database of
+``ilf`` and keeps its cells, places and fill. The RTL and scripts of the base
+stay as they are. The change's RTL and bench are a patch in eco/, which make
+applies to a copy of the sources, and the change is a level of its own with
+its own sign-off configuration (``ilf_eco1`` is the first).
+
+The new logic is written once more as a small module whose inputs are base
+nets and whose outputs replace base connections (eco/ilf_eco1_delta.sv), and
+synthesis maps it onto the gate kinds of a cluster. The change script takes
+each input from a base net (a register's QN, a port behind its buffers and hold
+cells, or the nearest buffered copy of a signal), moves each output's load
+pin onto the new logic, and puts every new cell on the nearest free spare of
+its kind, a register only on a spare flop of its clock. Nets whose pins
+changed are routed again whole, with every other net held as fixed metal, on
+the base's signal layers M2 to M7. M8, M9 and the cuts to them carry only the
+supply and keep the base's masks. The base's final DEF checksum is committed
+with the change, which make checks before the change is made. The final
+netlist is proved equal to the patched RTL, and the patched RTL's own
+synthesis is the change's synthesized netlist for sign-off.
+
 Power
 ^^^^^
 
