@@ -9,7 +9,7 @@
  
    localparam logic [4:0] WORD_ID         = 5'h00;
    localparam logic [4:0] WORD_CTRL       = 5'h01;
-@@ -180,8 +180,8 @@
+@@ -191,8 +191,8 @@
    logic [12:0] height_q;
    logic [2:0]  ctu_log2_q;
    logic [1:0]  lag_q;
@@ -19,8 +19,8 @@
 +  logic [3:0]  int_enable_q;
    logic        armed_q;
    logic        start_sent_q;
-   logic [START_WIDTH-1:0] start_copy_q;
-@@ -191,7 +191,7 @@
+   logic        pin_reset_seen_q;
+@@ -205,7 +205,7 @@
  
    logic        start_write;
    logic        soft_reset_write;
@@ -29,7 +29,7 @@
    logic        overrun_event;
    logic        start_ready;
    logic        start_send;
-@@ -200,16 +200,18 @@
+@@ -220,16 +220,18 @@
    logic        started_event;
    logic        done_event;
    logic        header_event;
@@ -41,7 +41,7 @@
    assign soft_reset_write = plain_write && word_q == WORD_SOFT_RESET && hwdata[0];
 -  assign clear_mask = plain_write && word_q == WORD_INT_STATUS ? hwdata[2:0] : 3'd0;
 +  assign clear_mask = plain_write && word_q == WORD_INT_STATUS ? hwdata[3:0] : 4'd0;
-   assign overrun_event = start_write && armed_q;
+   assign overrun_event = start_write && armed_live;
    assign started_event = status_valid && status_word[STATUS_WIDTH-2];
    assign done_event = status_valid && status_word[STATUS_WIDTH-3];
    assign header_event = status_valid && status_word[STATUS_WIDTH-4];
@@ -49,7 +49,7 @@
  
    always_ff @(posedge hclk) begin
      if (!hreset_n) begin
-@@ -219,14 +221,14 @@
+@@ -239,14 +241,14 @@
        height_q <= 13'h438;
        ctu_log2_q <= 3'd6;
        lag_q <= 2'd1;
@@ -66,7 +66,7 @@
        end
        if (checked_write && word_q == WORD_PIC_WIDTH) begin
          width_q <= hwdata[12:0];
-@@ -246,10 +248,10 @@
+@@ -266,10 +268,10 @@
    // A new event wins over a W1C write to the same bit.
    always_ff @(posedge hclk) begin
      if (!hreset_n) begin
@@ -79,7 +79,7 @@
        irq <= |(int_status_q & int_enable_q);
      end
    end
-@@ -309,8 +311,8 @@
+@@ -372,8 +374,8 @@
        WORD_CTU_SIZE:   read_value = {29'd0, ctu_log2_q};
        WORD_LAG:        read_value = {30'd0, lag_q};
        WORD_STATUS:     read_value = {30'd0, armed_q, busy_q};
@@ -92,7 +92,7 @@
      endcase
 --- a/tb/ilf_tb.sv
 +++ b/tb/ilf_tb.sv
-@@ -400,6 +400,19 @@
+@@ -401,6 +401,19 @@
      irq_before <= irq;
    end
  
@@ -112,7 +112,7 @@
    always @(negedge hresetn)
      if (hclk_checks) begin
        #0.05;
-@@ -540,6 +553,7 @@
+@@ -541,6 +554,7 @@
    logic [31:0] model_ctu = CTU_SIZE_RESET;
    logic [31:0] model_lag = LAG_RESET;
    logic [31:0] model_int_enable = 32'd0;
@@ -120,7 +120,7 @@
  
    task automatic model_reset();
      model_ctrl = 32'd0;
-@@ -548,6 +562,7 @@
+@@ -549,6 +563,7 @@
      model_ctu = CTU_SIZE_RESET;
      model_lag = LAG_RESET;
      model_int_enable = 32'd0;
@@ -128,7 +128,7 @@
    endtask
  
    function automatic bit is_register(logic [11:0] address);
-@@ -581,7 +596,8 @@
+@@ -582,7 +597,8 @@
        ADDR_PIC_HEIGHT: model_height = data & 32'h1FFF;
        ADDR_CTU_SIZE: model_ctu = data & 32'h7;
        ADDR_LAG: model_lag = data & 32'h3;
@@ -138,7 +138,7 @@
        default: ;
      endcase
    endfunction
-@@ -669,8 +685,11 @@
+@@ -670,8 +686,11 @@
    endfunction
  
    function automatic void check_int_status(logic [31:0] value);
@@ -151,7 +151,7 @@
      if (value[1] && !header_error_allowed)
        fail("INT_STATUS.header_error is set, but every header was right");
      if (value[2] && !overrun_allowed)
-@@ -710,6 +729,8 @@
+@@ -711,6 +730,8 @@
                       (op_write[index] ? write_is_error(op_address[index], op_size[index], op_wdata[index]) :
                                          read_is_error(op_address[index], op_size[index]));
      check_response(index, error_expected);
@@ -160,7 +160,7 @@
      if (op_select[index] && op_trans[index][1] && !error_expected) begin
        if (op_write[index] && op_apply[index])
          model_write(op_address[index], op_wdata[index]);
-@@ -1059,10 +1080,47 @@
+@@ -1247,10 +1268,47 @@
      ahb_read(address, value);
    endtask
  
@@ -208,7 +208,7 @@
      power_up(1'b0);
  
      // RESET VALUES AND HOLES
-@@ -1083,6 +1141,7 @@
+@@ -1271,6 +1329,7 @@
      write_check(ADDR_CTRL, 32'h0);
      write_check(ADDR_INT_ENABLE, 32'hFFFF_FFF8);
      write_check(ADDR_INT_ENABLE, 32'hFFFF_FFFF);
@@ -216,7 +216,7 @@
      write_check(ADDR_INT_ENABLE, 32'h5);
      write_check(ADDR_INT_ENABLE, 32'h0);
      sizes = '{32'd8, 32'd4096, 32'hFFFF_E100, 32'd0, 32'd4, 32'd12, 32'd4104, 32'h1FF8, 32'h1FFF, 32'hFFFF_E000,
-@@ -1150,6 +1209,163 @@
+@@ -1338,6 +1397,163 @@
      end
      ahb_write(ADDR_INT_ENABLE, 32'd0);
  
@@ -380,7 +380,7 @@
      // INTERRUPTS FROM A PICTURE WITH A WRONG HEADER
      configure();
      header_error_allowed = 1'b1;
-@@ -1166,8 +1382,16 @@
+@@ -1354,8 +1570,16 @@
        fail("irq is low with picture_done set and enabled");
      ahb_write(ADDR_INT_STATUS, 32'd0);
      read_expect(ADDR_INT_STATUS, INT_PICTURE_DONE | INT_HEADER_ERROR, "writing 0 to INT_STATUS");
@@ -398,7 +398,7 @@
      hclk_cycles(2);
      if (irq)
        fail("irq stays high after picture_done was cleared");
-@@ -1176,11 +1400,13 @@
+@@ -1364,11 +1588,13 @@
      if (!irq)
        fail("irq is low with header_error set and enabled");
      ahb_write(ADDR_INT_STATUS, INT_HEADER_ERROR);

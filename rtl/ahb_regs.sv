@@ -89,6 +89,17 @@ module ahb_regs (
   assign core_pin_reset_seen = !core_pin_alive_seen;
   assign hclk_reset_seen = !hclk_alive_seen;
 
+  // The core reset does not clear the path of picture_done and header_error
+  // to INT_STATUS, so it takes the hclk reset alone, seen on core_clk.
+  logic event_reset_n;
+
+  sync_2ff u_event_reset_sync (
+    .clk  (core_clk),
+    .rst_n(1'b1),
+    .d    (hreset_n),
+    .q    (event_reset_n)
+  );
+
   // AHB ADDRESS PHASE
   typedef enum logic [1:0] {
     DATA_OKAY      = 2'd0,
@@ -184,6 +195,9 @@ module ahb_regs (
   logic [2:0]  int_enable_q;
   logic        armed_q;
   logic        start_sent_q;
+  logic        pin_reset_seen_q;
+  logic        soft_reset_waiting_q;
+  logic        ctrl_pending_q;
   logic [START_WIDTH-1:0] start_copy_q;
   logic        busy_q;
   logic [15:0] pic_count_q;
@@ -195,6 +209,12 @@ module ahb_regs (
   logic        overrun_event;
   logic        start_ready;
   logic        start_send;
+  logic        start_drop;
+  logic        start_hold;
+  logic        armed_live;
+  logic        start_acknowledged;
+  logic        ctrl_ready;
+  logic        ctrl_send;
   logic        status_valid;
   logic [STATUS_WIDTH-1:0] status_word;
   logic        started_event;
@@ -206,7 +226,7 @@ module ahb_regs (
   assign start_write = plain_write && word_q == WORD_START && hwdata[0];
   assign soft_reset_write = plain_write && word_q == WORD_SOFT_RESET && hwdata[0];
   assign clear_mask = plain_write && word_q == WORD_INT_STATUS ? hwdata[2:0] : 3'd0;
-  assign overrun_event = start_write && armed_q;
+  assign overrun_event = start_write && armed_live;
   assign started_event = status_valid && status_word[STATUS_WIDTH-2];
   assign done_event = status_valid && status_word[STATUS_WIDTH-3];
   assign header_event = status_valid && status_word[STATUS_WIDTH-4];
@@ -255,30 +275,73 @@ module ahb_regs (
   end
 
   // START
+  // A core reset drops only the request armed before it: at the SOFT_RESET
+  // write, or when the pin reset is first seen here. A START written later
+  // stays armed and is sent once the core domain is seen out of reset.
+  // Sending also waits from a SOFT_RESET write until its reset is seen, so
+  // that a started event of an older request cannot clear a newer one.
   always_ff @(posedge hclk) begin
-    if (!hreset_n || core_reset_seen) begin
-      armed_q <= 1'b0;
-      start_sent_q <= 1'b0;
-    end else if (started_event) begin
-      armed_q <= 1'b0;
-      start_sent_q <= 1'b0;
+    if (!hreset_n) begin
+      pin_reset_seen_q <= 1'b1;
+      soft_reset_waiting_q <= 1'b0;
     end else begin
-      if (start_write && !armed_q) begin
-        armed_q <= 1'b1;
-      end
-      if (start_send) begin
-        start_sent_q <= 1'b1;
+      pin_reset_seen_q <= core_pin_reset_seen;
+      if (soft_reset_write) begin
+        soft_reset_waiting_q <= 1'b1;
+      end else if (core_reset_seen) begin
+        soft_reset_waiting_q <= 1'b0;
       end
     end
   end
 
+  assign start_drop = soft_reset_write || (core_pin_reset_seen && !pin_reset_seen_q);
+  assign start_hold = core_reset_seen || soft_reset_waiting_q;
+  assign armed_live = armed_q && !start_drop;
+  assign start_acknowledged = started_event && start_sent_q;
+
   always_ff @(posedge hclk) begin
-    if (start_write && !armed_q) begin
+    if (!hreset_n) begin
+      armed_q <= 1'b0;
+    end else if (start_write && !armed_live) begin
+      armed_q <= 1'b1;
+    end else if (start_drop || start_acknowledged) begin
+      armed_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!hreset_n || start_hold || start_drop || start_acknowledged) begin
+      start_sent_q <= 1'b0;
+    end else if (start_send) begin
+      start_sent_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (start_write && !armed_live) begin
       start_copy_q <= {width_q, height_q, ctu_log2_q, lag_q};
     end
   end
 
-  assign start_send = armed_q && !start_sent_q && start_ready;
+  assign start_send = armed_live && !start_sent_q && !start_hold && start_ready;
+
+  // CTRL TO THE CORE
+  // The core takes the enable from a handshake, so that an hclk reset alone,
+  // which carries no word, leaves it as it was. After a core reset the last
+  // CTRL value is sent again.
+  always_ff @(posedge hclk) begin
+    if (!hreset_n) begin
+      ctrl_pending_q <= 1'b0;
+    end else if (plain_write && word_q == WORD_CTRL) begin
+      ctrl_pending_q <= 1'b1;
+    end else if (core_reset_seen && ctrl_written_q) begin
+      ctrl_pending_q <= 1'b1;
+    end else if (ctrl_send) begin
+      ctrl_pending_q <= 1'b0;
+    end
+  end
+
+  assign ctrl_send = ctrl_pending_q && ctrl_ready;
 
   // STATUS COPIES
   always_ff @(posedge hclk) begin
@@ -323,6 +386,8 @@ module ahb_regs (
   logic [START_WIDTH-1:0] start_word;
   logic                   soft_reset_arrived;
   logic                   soft_reset_word;
+  logic                   ctrl_arrived;
+  logic                   ctrl_word;
   logic                   status_ready;
   logic [STATUS_WIDTH-1:0] status_send_word;
 
@@ -356,16 +421,32 @@ module ahb_regs (
     .dst_data      (soft_reset_word)
   );
 
+  handshake_cdc #(.WIDTH(1)) u_ctrl_cdc (
+    .src_clk       (hclk),
+    .src_rst_n     (hreset_n),
+    .src_peer_reset(core_reset_seen),
+    .src_send      (ctrl_send),
+    .src_data      (enable_q),
+    .src_ready     (ctrl_ready),
+    .dst_clk       (core_clk),
+    .dst_rst_n     (core_reset_n),
+    .dst_peer_reset(hclk_reset_seen),
+    .dst_valid     (ctrl_arrived),
+    .dst_data      (ctrl_word)
+  );
+
+  // Snapshots keep running through a core reset, so that an event taken
+  // before it still reaches INT_STATUS.
   handshake_cdc #(.WIDTH(STATUS_WIDTH)) u_status_cdc (
     .src_clk       (core_clk),
-    .src_rst_n     (core_reset_n),
-    .src_peer_reset(hclk_reset_seen),
+    .src_rst_n     (event_reset_n),
+    .src_peer_reset(1'b0),
     .src_send      (1'b1),
     .src_data      (status_send_word),
     .src_ready     (status_ready),
     .dst_clk       (hclk),
     .dst_rst_n     (hreset_n),
-    .dst_peer_reset(core_reset_seen),
+    .dst_peer_reset(1'b0),
     .dst_valid     (status_valid),
     .dst_data      (status_word)
   );
@@ -406,21 +487,11 @@ module ahb_regs (
   // CORE SIDE OF CTRL AND START
   // After an hclk reset alone CTRL reads 0 again, yet a running picture must
   // go on. The core keeps the enable it had until CTRL is written again.
-  logic ctrl_written_seen;
-  logic enable_seen;
-
-  sync_2ff #(.WIDTH(2)) u_enable_sync (
-    .clk  (core_clk),
-    .rst_n(core_reset_n),
-    .d    ({ctrl_written_q, enable_q}),
-    .q    ({ctrl_written_seen, enable_seen})
-  );
-
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       enable <= 1'b0;
-    end else if (ctrl_written_seen) begin
-      enable <= enable_seen;
+    end else if (ctrl_arrived) begin
+      enable <= ctrl_word;
     end
   end
 
@@ -465,7 +536,8 @@ module ahb_regs (
   // A snapshot is sent whenever the handshake is free. Events wait in their
   // flags until a snapshot has taken them. While the hclk domain is seen in
   // reset the flags are cleared, so an event of that time is lost and not
-  // reported once the reset ends.
+  // reported once the reset ends. A core reset clears the started flag with
+  // the request it answers, and keeps picture_done and header_error.
   logic        started_flag_q;
   logic        done_flag_q;
   logic        header_flag_q;
@@ -481,16 +553,22 @@ module ahb_regs (
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       started_flag_q <= 1'b0;
-      done_flag_q <= 1'b0;
-      header_flag_q <= 1'b0;
       core_pic_count_q <= 16'd0;
     end else begin
       started_flag_q <= !hclk_reset_seen && (start_taken || (started_flag_q && !status_ready));
-      done_flag_q <= !hclk_reset_seen && (picture_done || (done_flag_q && !status_ready));
-      header_flag_q <= !hclk_reset_seen && (header_error_event || (header_flag_q && !status_ready));
       if (picture_done) begin
         core_pic_count_q <= core_pic_count_q + 16'd1;
       end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!event_reset_n) begin
+      done_flag_q <= 1'b0;
+      header_flag_q <= 1'b0;
+    end else begin
+      done_flag_q <= picture_done || (done_flag_q && !status_ready);
+      header_flag_q <= header_error_event || (header_flag_q && !status_ready);
     end
   end
 

@@ -78,19 +78,20 @@ reason = "each domain's reset state reaches the other through a sync_2ff, which 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.core_alive_q", "u_ahb_regs.u_soft_reset_cdc.acknowledge_q", "u_ahb_regs.u_soft_reset_cdc.request_q",
-        "u_ahb_regs.u_start_cdc.acknowledge_q", "u_ahb_regs.u_status_cdc.request_q"]
+        "u_ahb_regs.u_start_cdc.acknowledge_q", "u_ahb_regs.u_ctrl_cdc.acknowledge_q", "u_ahb_regs.u_status_cdc.request_q",
+        "u_ahb_regs.u_status_cdc.acknowledge_q"]
 reason = "handshake request and acknowledge toggles and the core reset state, each into a sync_2ff"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.u_start_cdc.request_q", "u_ahb_regs.u_status_cdc.acknowledge_q",
-        "u_ahb_regs.ctrl_written_q", "u_ahb_regs.enable_q"]
+from = ["u_ahb_regs.u_start_cdc.request_q", "u_ahb_regs.u_ctrl_cdc.request_q"]
 gated_by = ["u_ahb_regs.core_reset_q"]
-reason = "handshake toggles and the CTRL enable into a sync_2ff in the core domain, whose reset also follows SOFT_RESET through core_reset_q"
+reason = "handshake request toggles into a sync_2ff in the core domain, whose reset also follows SOFT_RESET through core_reset_q"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.u_start_cdc.held_data_q", "u_ahb_regs.u_start_cdc.held_valid_q",
+        "u_ahb_regs.u_ctrl_cdc.held_data_q", "u_ahb_regs.u_ctrl_cdc.held_valid_q",
         "u_ahb_regs.u_status_cdc.held_data_q", "u_ahb_regs.u_status_cdc.held_valid_q",
         "u_ahb_regs.u_soft_reset_cdc.held_data_q", "u_ahb_regs.u_soft_reset_cdc.held_valid_q"]
 reason = "the held word and its valid flag stay still from the request toggle until the acknowledge returns, and are taken when the synchronized request differs from the acknowledge"
