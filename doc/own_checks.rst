@@ -30,7 +30,9 @@ repeat of it.
        4 s on the netlist
      - three more registers on the collector's ``last_beat`` (5 cycles), and
        one more flop in front of the line store's data station (``make
-       latency-bad-case``): header reads take 7 cycles
+       latency-bad-case``): header reads take 7 cycles. With the level's row
+       taken out of the pending list, the read from the scheduler fails
+       (``make latency-pending-bad-case``)
    * - Every chain shifts a stream of its length and inversion
      - ``make scan-sim``
      - the final layout netlist and ``build/ilf/scan_chains.txt``
@@ -38,7 +40,7 @@ repeat of it.
      - the scan input of flop 1000 of chain 3 tied low: the chain measures
        1094 flops against 2095 described
 
-``make check-own`` runs all three and the bad case of the latency bench. The
+``make check-own`` runs all three and the two bad cases of the latency bench. The
 layout netlist is written by OpenROAD from ``build/ilf/final.def``, the layout
 after the ECO, which make builds first where it is missing
 (``tb/layout_netlist.tcl``). ``LAYOUT_DEF``, ``SYNTH_NETLIST`` and
@@ -114,6 +116,10 @@ for 64 cycles, so that some slots find the sequencer waiting.
      - loads ``u_scheduler.slot_row`` for a slot with a header read
      - loads that read's data into ``above_q``
      - none
+   * - ``line_store_read_from_scheduler_cycles``
+     - loads the scheduler's descriptor of the read's slot
+     - loads the read's data into ``above_q``
+     - 6, a listed miss
 
 Each of the first three figures is the longest seen, and a figure of the same
 name with ``_least`` before ``_cycles`` gives the shortest. The last-beat path
@@ -158,11 +164,50 @@ figure covers the farthest bank. A read whose data ``above_q`` already holds
 cannot be timed and is counted as skipped. The bench also prints the longest
 read in ``core_clk`` cycles, stalls included.
 
-``descriptor_to_above_cycles`` is the least seen, in ``core_clk`` cycles with
-stalls, and is not judged. The descriptor is loaded when the header reaches
+``descriptor_to_above_cycles`` is the least seen over header reads, in
+``core_clk`` cycles with stalls, and is not judged. The descriptor is loaded when the header reaches
 ``beat_data``, one edge before the skid buffer takes it, and the first block
 beat arrives a cycle after the header, so the RTL gives 8 cycles at 16 lanes
 where the pipeline notes count 6 from the skid buffer.
+
+The requirement counts the read from the scheduler, so every timed read, block
+and header, is also counted from the edge at which the scheduler loaded the
+descriptor of the read's slot. The slot is found by the slot fields of the
+read's tag. The first slot after a reset loads the reset values of
+``slot_row`` and ``slot_col`` again, so a load is taken wherever
+``slot_picture_start``, ``slot_row`` or ``slot_col`` changes. The count leaves
+out the same stall cycles as the reads above, and the longest is judged
+against 6 cycles. The bench also prints the least, the longest with stalls
+and the read that gave the longest. On ``tests/cases/s64_small`` that is the
+read of the last window column of input row 0 in slot (1, 2), issued 15 steps
+after the slot's first block step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make latency-rtl``
+     - 16 lanes
+     - 8 lanes
+     - 4 lanes
+   * - ``line_store_read_from_scheduler_cycles``, longest of 134 reads
+     - 39
+     - 79
+     - 159
+   * - least
+     - 6
+     - 11
+     - 21
+   * - longest with stalls
+     - 58
+     - 84
+     - 166
+
+``make latency-netlist`` on the layout netlists of ilf and ilf_eco1 gave 39
+as well. Note that a stall cycle of the bench is any cycle in which the pipeline takes
+no step, so the cycles in which an empty pipeline waits for the header are
+left out too. That is why the least is 6 at 16 lanes where
+``descriptor_to_above_cycles`` is 8. The figure misses its limit at every
+level, and the bench passes it only as a listed miss (Listed misses).
 
 The bench takes ``LANES`` from the define ``ILF_LANES``, as the design does,
 and stops at values other than 4, 8 and 16. On a netlist the probes are read
@@ -184,6 +229,63 @@ reads then take 8 cycles. At 8 lanes they take 6, which is within the limit,
 and the bench fails only on the last reads of input row 0, which are lost.
 ``READ_PATH_FLOPS=2`` puts in two flops, and reads at 8 lanes then take 8
 cycles.
+
+Listed misses
+-------------
+
+Two requirements are missed at some levels and are measured all the same: the
+throughput with a row change at every slot (Testbench, Throughput) and the
+line-store read counted from the scheduler (Fixed latencies). Each miss stands
+in ``signoff/pending``, one row a level, as its key, two or more spaces and a
+reason that gives the figure, the limit and the cause. The keys have no colon,
+so the sign-off command leaves them to us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Target
+     - Figure
+     - Limit
+   * - ``ilf_row_change_ctu_cycles``
+     - ``make bench-row-change``
+     - 262.74
+     - 260
+   * - ``ilf_line_store_read_from_scheduler``
+     - ``make latency``
+     - 39
+     - 6
+   * - ``ilf_eco1_line_store_read_from_scheduler``
+     - ``make latency LEVEL=ilf_eco1``
+     - 39
+     - 6
+   * - ``ilf_l8_line_store_read_from_scheduler``
+     - ``make latency-rtl LEVEL=ilf_l8``
+     - 79
+     - 6
+   * - ``ilf_l4_line_store_read_from_scheduler``
+     - ``make latency-rtl LEVEL=ilf_l4``
+     - 159
+     - 6
+
+The row-change figure is met at 8 and 4 lanes, so those levels have no row
+for it. make gives the bench the key (``+pending_key``) and adds
+``+pending_listed`` when the list has a row that starts with the key and two
+spaces. A figure over its limit then prints ``listed miss (signoff/pending:
+KEY)`` and the run passes, and without the row the run fails. A listed row
+whose figure is within the limit fails the run as well, so the row must go
+once the design meets the requirement.
+
+``make bench-row-change-bad-case`` and ``make latency-pending-bad-case`` write
+a copy of the list with the level's row taken out, or put in where the figure
+is met, and pass only when the run then fails on that row alone. At 16 lanes
+the row-change run reports::
+
+    ERROR at 127237.656 ns: row_change: 262.74 cycles a slot against 260 at 16 lanes, a miss, and signoff/pending has no row ilf_row_change_ctu_cycles
+
+CI runs the row-change run with its bad case at every level, the latency
+bench with its pending bad case on the RTL at 8 and 4 lanes, and both forms
+at 16 lanes in ``make check-own``.
 
 Scan shift
 ----------

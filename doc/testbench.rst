@@ -104,21 +104,39 @@ two phases was hit twice, at 4 lanes each of the four. ``make
 bench-phase-bad-case`` skips one offset and must see the sweep fail with
 ``soft reset start in step phase 0 was never hit``.
 
+Every level then adds four runs on ``tests/cases/s32_partial`` at lag 1,
+runs 14 to 17 at 16 lanes and 15 to 18 at 8 and 4 lanes (see START near a
+core reset and Events near a core reset). Each test runs once with ``hclk``
+at 400 MHz and once at 262.5 MHz:
+
+* ``+test=start_near_reset +case=tests/cases/s32_partial +lag=1 +seed=15``
+* ``+test=start_near_reset +case=tests/cases/s32_partial +lag=1
+  +hclk_ns=3.8095 +seed=16``
+* ``+test=event_near_reset +case=tests/cases/s32_partial +lag=1 +seed=17``
+* ``+test=event_near_reset +case=tests/cases/s32_partial +lag=1
+  +hclk_ns=3.8095 +seed=18``
+
+In ``make bench`` they take 0.5 to 1.5 s of processor time each at 16 lanes
+and 1.2 to 4.0 s at 4 lanes, depending on the load of the machine.
+
 .. list-table::
    :header-rows: 1
 
    * - Plusarg
      - Meaning
    * - ``+test=NAME``
-     - ``stream`` (default), ``workload``, ``ahb``, ``core_reset``,
-       ``hreset``, ``reset_min``, ``stress``, ``reset_mid_transfer`` or
-       ``soft_reset_sweep``.
+     - ``stream`` (default), ``workload``, ``row_change``, ``ahb``,
+       ``core_reset``, ``hreset``, ``reset_min``, ``stress``,
+       ``reset_mid_transfer``, ``soft_reset_sweep``, ``start_near_reset``
+       or ``event_near_reset``.
    * - ``+case=DIR``
      - Case folder, relative to the project root.
    * - ``+seed=N``
      - Seed of every random choice, and of the ``hclk`` phase.
    * - ``+period_ns=X``
-     - ``core_clk`` period; ``hclk`` is 2.5 ns.
+     - ``core_clk`` period.
+   * - ``+hclk_ns=X``
+     - ``hclk`` period, 2.5 ns when not given.
    * - ``+repeat=N``
      - Replays of the case's pictures, back to back.
    * - ``+pictures=N``
@@ -139,6 +157,9 @@ bench-phase-bad-case`` skips one offset and must see the sweep fail with
        beats are due.
    * - ``+delay_max=N``
      - Idle cycles before each header, up to N, on every port.
+   * - ``+header_wait=N``
+     - Exactly N idle cycles between the last block beat of a transfer and
+       the next header, on every port, in place of ``+delay_max``.
    * - ``+slow=MASK``, ``+slow_max=N``
      - The same delay, up to N, on the ports of the hex mask. When the mask
        holds the core of row R-8 but not that of row R-1, that core also
@@ -375,6 +396,60 @@ line of the reset they change. On the RTL the first fails on
 ``INT_STATUS.header_error`` and the second on the samples of the first block
 of the repeated picture.
 
+START near a core reset
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A START that completes with OKAY must arm its picture once the ``hclk`` side
+has seen a core reset, and also when it follows a SOFT_RESET write. The
+``start_near_reset`` test reads STATUS in the transfer right behind each such
+START and requires ``armed`` or ``busy``. The picture must then be granted
+within 2,000 cycles, run to its end and set ``picture_done``. Each START has
+a reset of its own, with no picture running:
+
+* ``core_rst_n`` low, with the address phase starting 4, 5 or 6 ``hclk``
+  cycles after the fall and the pin held low until STATUS has been read;
+* ``core_rst_n`` at its minimum length, with the data phase of the START
+  ending k half ``hclk`` cycles after the pin rises, k from 0 to 24, plus
+  0.2 ns or more that keeps the rise clear of both clocks' edges;
+* SOFT_RESET and then START with 0 to 7 idle cycles between the two writes.
+  The row cores are held until the soft reset is over, so the picture starts
+  after it.
+
+Two STARTs must be dropped. One is armed behind a picture that the held row
+cores keep busy when SOFT_RESET is written. The data phase of the other ends
+in the ``hclk`` cycle in which ``core_rst_n`` falls, before the ``hclk`` side
+can see the reset. STATUS must then read 0, and no transfer may be granted
+for 300 cycles.
+
+Both runs fail on a register block that drops a START while it sees the core
+domain in reset and sends one on before its SOFT_RESET has reached the core.
+At 16 lanes run 14 reports the STATUS read of 0 in all three cases during
+the reset and for k = 0 to 6, and run 15 for k = 0 to 5. After SOFT_RESET
+STATUS reads 0, or reads ``armed`` while the picture never starts.
+
+Events near a core reset
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``picture_done`` and ``header_error`` of an event before a core reset must
+still reach INT_STATUS. The ``event_near_reset`` test enables both in
+INT_ENABLE and pulses ``core_rst_n`` at its minimum length, falling k
+``hclk`` cycles and a random fraction of a cycle after the beat that caused
+the event. 20 ``hclk`` cycles after the release INT_STATUS must show the bit,
+and ``irq`` must have risen since the beat. The bit is then cleared.
+
+* ``picture_done`` follows the last output beat of a picture, k from 0 to 16.
+* ``header_error`` follows a wrong first header that port 0 takes after a
+  reset (``ctu_x`` of row 0 transfer 0 flipped), k from 1 to 8. The row
+  cores are held from that beat to the release, so no new header sets the
+  bit before the read. A header taken at one of the last three
+  ``core_clk`` edges before the core domain enters reset sets no
+  ``header_error`` (Interface, Events and a core reset), so k = 0 is left
+  out.
+
+Both runs fail on a register block that clears its pending events with the
+core reset. At 16 lanes runs 16 and 17 lose ``picture_done`` for k = 0 to 3
+and ``header_error`` for k = 1 to 3 or more.
+
 Registers
 ^^^^^^^^^
 
@@ -448,6 +523,95 @@ prints ``LANES`` of the bench package, which is the built value. The goal
 figure is their product over 16, at most 260 at every level. The run also prints ``FIGURE cycles`` and the
 start and end of the measured stretch in ns.
 
+In the workload every row core holds its next transfer, so rows change about
+once a CTU row. ``make bench-row-change`` runs ``+test=row_change
++case=tests/cases/sustained_1080p +header_wait=W +seed=15``, in which every row
+core offers its next header W = 256 / ``LANES`` cycles (16 steps) after the
+last block beat of its transfer. The draining port then never keeps its grant,
+and rows change at every slot. At 4 lanes a wait of 16 cycles is shorter than
+a row change, and the draining port took its own next transfer in 58 of the
+counted slots, with the same figure. The figure is taken between the last
+output beat of slot (4, 0) and that of slot (12, 29), over the slots whose
+last beat falls after the first and not after the second. The run fails for
+every counted slot whose transfer followed one of the same port, whose header
+came later than 8 cycles before the last beat of the transfer granted before,
+or whose slot of the row above, as the lag needs it, was output later than
+that.
+
+``FIGURE row_change_ctu_cycles`` is the cycles a slot, judged against 260 x 16
+/ ``LANES``, and ``row_change_ctu_cycles_at_16_lanes`` gives it at 16 lanes.
+``row_change_least_ctu_cycles`` is the least that the counted slots can take,
+one step for each input beat and one more than the output blocks of each
+slot. ``row_change_gap_cycles`` is the mean number of cycles at the row ports
+from the last block beat of a transfer to the first block beat of the next,
+which is 2 with the header's step and no idle cycle. A figure over the limit
+passes only as a listed miss (Own checks, Listed misses).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make bench-row-change``, 298 slots
+     - 16 lanes
+     - 8 lanes
+     - 4 lanes
+   * - ``row_change_ctu_cycles``
+     - 262.74
+     - 515.96
+     - 1,030.36
+   * - at 16 lanes, against 260
+     - 262.74, a listed miss
+     - 257.98
+     - 257.59
+   * - ``row_change_least_ctu_cycles``
+     - 257.59
+     - 515.18
+     - 1,030.36
+   * - ``row_change_gap_cycles``, least to longest
+     - 7.18, 6 to 8
+     - 10.60, 8 to 14
+     - 19.19, 14 to 26
+   * - processor time of the run
+     - 3.7 s
+     - 4.4 s
+     - 6.4 s
+
+At 16 lanes each row change leaves 4 to 6 cycles idle, 5.15 a slot on
+average, against the one cycle of the throughput budget (Design plan, section
+Throughput). At 8 lanes it costs 0.78 cycle a slot and at 4 lanes none,
+because most of it falls within the longer steps. ``make
+bench-row-change-bad-case`` runs the same with the level's row taken out of a
+copy of the pending list, or put into it where the figure is met, and must see
+the run fail on that row alone.
+
+Unit bench of the register block
+--------------------------------
+
+``hresetn`` alone must leave the enable that the core domain holds. A
+synchronizer that resolves one of its bits an edge later than another can
+break that, and zero-delay simulation never shows it. ``make
+bench-regs-unit`` builds ``tb/unit/ahb_regs_cdc_tb.sv`` with ``ahb_regs``,
+its crossings and the reset synchronizers in Verilator, and ``make check``
+runs it. A resolution model is bound into every ``sync_2ff``. A flop whose
+clock has the ``core_clk`` period is on the core side, and at an edge where
+its D differs from the capture flop the bench may let each bit keep its old
+value for that edge. The bit takes D at the next edge.
+
+Each trial writes CTRL.enable = 1, waits for ``enable`` and pulses
+``hresetn`` alone at its minimum length, with the fall at one of eight steps
+across an ``hclk`` period. ``enable`` must stay 1 at every core edge from the
+fall to 40 ``hclk`` cycles after the release. For ``hclk`` at 400 MHz and at
+262.5 MHz the bench runs every set of core-side capture bits at each of the
+eight steps, each bit of the set resolving late at every change of its D,
+and then 256 trials that draw each change at random. With the 6 core-side
+bits of the block that makes 1,536 trials. The run also fails when it finds
+fewer than two core-side bits, when no bit resolved late, or when an eighth
+of a core cycle after the ``hclk`` edge that clears CTRL was never hit.
+
+A block that carries ``enable_q`` and ``ctrl_written_q`` through one two-bit
+``sync_2ff`` fails at every step of the sets in which the written bit
+resolves late and the enable bit does not. The core then sees written = 1
+with enable = 0 for one edge and loads 0.
+
 Not checked
 -----------
 
@@ -469,6 +633,10 @@ Not checked
 * When row cores must be cleared around ``SOFT_RESET``. The specification
   leaves this to software, and the bench clears them at the write. Run 13
   clears them one cycle earlier, at the edge that takes block 100.
+* A wrong header taken at one of the last three ``core_clk`` edges before
+  the core domain enters reset, which sets no ``header_error``. The error
+  passes three registers of the core domain before the register block, and
+  the reset clears it there.
 
 Some logic inside the block changes nothing at the ports, so its mutants
 survive the mutant check. No run can catch them, because the bench may not

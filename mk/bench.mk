@@ -19,13 +19,18 @@ BENCH_LANES := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN
 
 # The sign-off command takes at most 12 runs, all from the design file. The runs beyond them are listed here for each
 # level, and make bench, make bench-sim and CI run them after those of the design file. Below 16 lanes the soft reset
-# sweep aims its resets at every phase of a step.
+# sweep aims its resets at every phase of a step. The START and event runs go once at each hclk, 400 and 262.5 MHz.
 BENCH_MID_TRANSFER_RUN := +test=reset_mid_transfer +case=tests/cases/s64_small +gaps=20 +stalls=20 +seed=13
 BENCH_SWEEP_RUN := +test=soft_reset_sweep +case=tests/cases/s64_small +gaps=10 +stalls=20 +seed=14
-BENCH_EXTRA_RUNS.ilf := $(BENCH_MID_TRANSFER_RUN)
-BENCH_EXTRA_RUNS.ilf_eco1 := $(BENCH_MID_TRANSFER_RUN)
-BENCH_EXTRA_RUNS.ilf_l8 := $(BENCH_MID_TRANSFER_RUN);$(BENCH_SWEEP_RUN)
-BENCH_EXTRA_RUNS.ilf_l4 := $(BENCH_MID_TRANSFER_RUN);$(BENCH_SWEEP_RUN)
+BENCH_START_RUN := +test=start_near_reset +case=tests/cases/s32_partial +lag=1 +seed=15
+BENCH_START_SLOW_RUN := +test=start_near_reset +case=tests/cases/s32_partial +lag=1 +hclk_ns=3.8095 +seed=16
+BENCH_EVENT_RUN := +test=event_near_reset +case=tests/cases/s32_partial +lag=1 +seed=17
+BENCH_EVENT_SLOW_RUN := +test=event_near_reset +case=tests/cases/s32_partial +lag=1 +hclk_ns=3.8095 +seed=18
+BENCH_NEAR_RESET_RUNS := $(BENCH_START_RUN);$(BENCH_START_SLOW_RUN);$(BENCH_EVENT_RUN);$(BENCH_EVENT_SLOW_RUN)
+BENCH_EXTRA_RUNS.ilf := $(BENCH_MID_TRANSFER_RUN);$(BENCH_NEAR_RESET_RUNS)
+BENCH_EXTRA_RUNS.ilf_eco1 := $(BENCH_MID_TRANSFER_RUN);$(BENCH_NEAR_RESET_RUNS)
+BENCH_EXTRA_RUNS.ilf_l8 := $(BENCH_MID_TRANSFER_RUN);$(BENCH_SWEEP_RUN);$(BENCH_NEAR_RESET_RUNS)
+BENCH_EXTRA_RUNS.ilf_l4 := $(BENCH_MID_TRANSFER_RUN);$(BENCH_SWEEP_RUN);$(BENCH_NEAR_RESET_RUNS)
 BENCH_EXTRA_RUNS := $(BENCH_EXTRA_RUNS.$(BENCH_LEVEL))
 export BENCH_EXTRA_RUNS
 
@@ -142,3 +147,63 @@ bench-phase-bad-case: $(BENCH_PHASE_BUILD)/obj/bench $(BENCH_BUILD)/runs.txt
 	else \
 		echo "bad case +sweep_skip=1: the phase bench failed, as it must"; grep '^ERROR' $$log; \
 	fi
+
+# ROW CHANGE AT EVERY SLOT
+# Each row core offers its next header 16 steps after its last block beat (16 cycles at 16 lanes), so the draining
+# port never keeps its grant and the pick changes rows at every slot. At 4 lanes a wait of 16 cycles is shorter
+# than a row change, and the draining port would take its own next transfer again. The run judges the cycles a slot
+# between the last beats of slots (4, 0) and (12, 29) against 260 x 16 / LANES, with the level's row in
+# signoff/pending (make check, own rows of the pending list). The bad case runs it against a copy of the list with
+# that row taken out, or put in where the figure is met, and must see the run fail for that reason alone.
+BENCH_ROW_CHANGE_RUN = +test=row_change +case=tests/cases/sustained_1080p +header_wait=$(shell expr 256 / $(BENCH_LANES)) \
+	+seed=15
+BENCH_ROW_CHANGE_KEY := $(BENCH_LEVEL)_row_change_ctu_cycles
+BENCH_PERIOD = $(shell $(PYTHON) -c 'import json; print("%g" % json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
+
+.PHONY: bench-row-change bench-row-change-bad-case
+
+bench-row-change: $(BENCH_BUILD)/obj/bench
+	@log=$(BENCH_BUILD)/row_change.log; TIMEFORMAT=%3U; \
+	seconds=$$( { time $(BENCH_BUILD)/obj/bench +verilator+seed+1 $(BENCH_ROW_CHANGE_RUN) +period_ns=$(BENCH_PERIOD) \
+		$(call pending_args,$(BENCH_ROW_CHANGE_KEY)) > $$log 2>&1; } 2>&1 ); \
+	grep '^FIGURE row_change\|^row_change' $$log; \
+	if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+		echo "PASS $$seconds s  level $(BENCH_LEVEL), $(BENCH_LANES) lanes, $(BENCH_ROW_CHANGE_RUN)"; \
+	else \
+		grep -m3 '^ERROR\|%Error' $$log; echo "FAIL $$seconds s  level $(BENCH_LEVEL), see $$log"; exit 1; \
+	fi
+
+bench-row-change-bad-case: $(BENCH_BUILD)/obj/bench
+	@copy=$(BENCH_BUILD)/pending_flipped; log=$(BENCH_BUILD)/row_change_bad.log; \
+	change="$(call pending_flipped,$(BENCH_ROW_CHANGE_KEY))"; \
+	$(call pending_flip,$(BENCH_ROW_CHANGE_KEY),$$copy); \
+	$(BENCH_BUILD)/obj/bench +verilator+seed+1 $(BENCH_ROW_CHANGE_RUN) +period_ns=$(BENCH_PERIOD) \
+		$(call pending_args,$(BENCH_ROW_CHANGE_KEY),$$copy) > $$log 2>&1; \
+	if grep -q '^BENCH PASS$$' $$log || ! grep -q '^BENCH FAIL' $$log; then \
+		echo "bad case: the row-change run passed with its row $$change the pending list, see $$log"; exit 1; \
+	elif [ "$$(grep -c '^ERROR' $$log)" != 1 ] || ! grep -qE '^ERROR.* row $(BENCH_ROW_CHANGE_KEY)( |$$)' $$log; then \
+		echo "bad case: the row-change run failed for another reason, see $$log"; grep -m3 '^ERROR' $$log; exit 1; \
+	else \
+		echo "bad case: the row-change run fails with its row $$change the pending list, as it must"; \
+		grep '^ERROR' $$log; \
+	fi
+
+# UNIT BENCH OF THE REGISTER BLOCK
+# ahb_regs with a model of synchronizer resolution bound into every sync_2ff. It pulses hresetn alone with
+# CTRL.enable set and lets core-side capture flops resolve one edge late, and fails when the core's enable drops.
+REGS_UNIT_BUILD := $(BENCH_BUILD)/regs_unit
+REGS_UNIT_FILES := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/handshake_cdc.sv rtl/ahb_regs.sv models/AND2x2_ASAP7_75t_R.sv \
+	tb/unit/ahb_regs_cdc_tb.sv
+
+.PHONY: bench-regs-unit
+
+$(REGS_UNIT_BUILD)/Vahb_regs_cdc_tb: $(REGS_UNIT_FILES)
+	mkdir -p $(REGS_UNIT_BUILD)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) \
+		--top-module ahb_regs_cdc_tb --Mdir $(REGS_UNIT_BUILD) $(REGS_UNIT_FILES) > $(REGS_UNIT_BUILD)/build.log 2>&1 \
+		|| { grep -A4 '%Error' $(REGS_UNIT_BUILD)/build.log | head -20; exit 1; }
+
+bench-regs-unit: $(REGS_UNIT_BUILD)/Vahb_regs_cdc_tb
+	@$(REGS_UNIT_BUILD)/Vahb_regs_cdc_tb +verilator+seed+1 > $(REGS_UNIT_BUILD)/run.log 2>&1; \
+	grep -m3 '^ERROR' $(REGS_UNIT_BUILD)/run.log; grep -v '^ERROR\|^-\|^core-side' $(REGS_UNIT_BUILD)/run.log | tail -2; \
+	grep -q '^BENCH PASS$$' $(REGS_UNIT_BUILD)/run.log && ! grep -q 'BENCH FAIL\|%Error' $(REGS_UNIT_BUILD)/run.log

@@ -16,23 +16,42 @@ CHECK_FUNCTION_JOBS ?= 4
 CHECK_EARLY_JOBS ?= 3
 CHECK_ROUTED_JOBS ?= 8
 
+# OWN ROWS OF THE PENDING LIST
+# Two of our checks judge requirements that the design misses at some levels (Design plan, sections Throughput and
+# Fixed latencies). Each passes on a miss only while signoff/pending lists it under the check's key for the level,
+# a key without a colon, and fails on a listed row once its figure is met. make gives the bench the key, and
+# +pending_listed when the row is there.
+PENDING ?= signoff/pending
+
+# $(call pending_args,KEY[,FILE])
+pending_args = +pending_key=$(1) $$(grep -qs '^$(1)  ' $(or $(2),$(PENDING)) && echo +pending_listed)
+
+# $(call pending_flip,KEY,COPY) writes the list with the row of KEY taken out, or put in where it is missing.
+pending_flip = { grep -v '^$(1)  ' $(PENDING) 2>/dev/null; grep -qs '^$(1)  ' $(PENDING) || \
+	echo '$(1)  bad case of the pending list'; } > $(2)
+pending_flipped = $$(grep -qs '^$(1)  ' $(PENDING) && echo taken out of || echo put into)
+
 .PHONY: check check-parts check-function check-lanes check-layout check-early check-routed check-equiv check-own \
         check-bad-cases check-eco signoff signoff-run signoff-l8 signoff-l4 signoff-build constraints-bad-case lanes-bad-case
 
 check:
 	$(MAKE) -j $(CHECK_PARTS) --output-sync=target --no-print-directory check-parts
 
-check-parts: check-function check-lanes check-layout check-early check-routed check-equiv check-own check-bad-cases check-eco
+check-parts: check-function check-lanes check-layout check-early check-routed check-equiv check-own check-bad-cases check-eco \
+             bench-regs-unit
 
-# make bench also runs the bench runs that do not fit the sign-off command's list.
+# make bench also runs the bench runs that do not fit the sign-off command's list, and the row-change run is one
+# more of them with its own target.
 check-bad-cases: bench constraints-bad-case lanes-bad-case bench-reset-hazard port-order-check port-order-bad-case \
-                 port-order-same port-order-same-bad-case lef-pins-check lef-pins-bad-case
+                 port-order-same port-order-same-bad-case lef-pins-check lef-pins-bad-case bench-row-change \
+                 bench-row-change-bad-case
 
 check-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_FUNCTION_JOBS) --only $(CHECK_FUNCTION) --out build/signoff/function$(LEVEL_SUFFIX)
 
 # The 8- and 4-lane levels share the RTL and the bench. CI runs their design and bench checks,
-# and the bench's own runs at each (the mid-transfer reset and the phase sweep with its bad case).
+# and the bench's own runs at each (the mid-transfer reset and the phase sweep with its bad case,
+# the row-change run), and the latency bench on the RTL, since neither level is laid out in CI.
 LANE_LEVELS := ilf_l8 ilf_l4
 CHECK_LANES_JOBS ?= 2
 
@@ -40,7 +59,8 @@ check-lanes: $(LANE_LEVELS:%=check-lanes-%)
 
 check-lanes-%:
 	signoff run signoff/$*.toml -j $(CHECK_LANES_JOBS) --only design,bench --out build/signoff/function_$*
-	$(MAKE) --no-print-directory LEVEL=$* bench bench-reset-hazard bench-phase bench-phase-bad-case
+	$(MAKE) --no-print-directory LEVEL=$* bench bench-reset-hazard bench-phase bench-phase-bad-case \
+	    bench-row-change bench-row-change-bad-case latency-rtl latency-pending-bad-case
 
 # The flow at full size through detailed routing, the ECO, the GDS and the hand-off views
 check-layout: gds handoff

@@ -54,11 +54,12 @@ $(LAYOUT_NETLIST): $(LAYOUT_DEF) tb/layout_netlist.tcl flow/platform.tcl $(FLOW_
 	LAYOUT_DEF=$< LAYOUT_NETLIST=$@ openroad -no_init -no_splash -exit tb/layout_netlist.tcl \
 		> $(XCHECK_BUILD)/layout_netlist.log 2>&1 || { tail -20 $(XCHECK_BUILD)/layout_netlist.log; exit 1; }
 
-.PHONY: xcheck xcheck-rtl xcheck-synth latency latency-rtl latency-netlist latency-bad-case scan-sim check-own
+.PHONY: xcheck xcheck-rtl xcheck-synth latency latency-rtl latency-netlist latency-bad-case latency-pending-bad-case \
+        scan-sim check-own
 
 # A metal-only change has no placement stage of its own, so its flow checks start at the final layout.
 check-own: $(if $(filter $(LEVEL),$(ECO_LEVELS)),,flow-check) flow-check-routed flow-check-cases xcheck latency \
-           latency-bad-case scan-sim
+           latency-bad-case latency-pending-bad-case scan-sim
 
 # A design file that gives no RTL would leave the bench alone in the run.
 xcheck_sources = $(if $(XCHECK_RTL),$(XCHECK_RTL),$(error $(XCHECK_DESIGN) gives no RTL files))
@@ -73,15 +74,38 @@ xcheck-synth: $(SYNTH_NETLIST) $(CELL_COPIES) | $(XCHECK_BUILD)
 	$(call sim_four_state,reset_x_tb,$(XCHECK_BUILD)/reset_x_synth.log,tb/reset_x_tb.sv $(SYNTH_NETLIST) $(NETLIST_MODELS),$(XCHECK_DEFINES))
 
 # FIXED LATENCIES
-# The probe include depends on the lanes, so it is written again for every run.
+# The probe include depends on the lanes, so it is written again for every run. The line-store
+# read counted from the scheduler's descriptor misses its limit, and the bench passes it only as
+# the level's row in signoff/pending (make check, own rows of the pending list).
+LATENCY_KEY = $(LEVEL)_line_store_read_from_scheduler
+LATENCY_ARGS = +case=$(LATENCY_CASE) $(call pending_args,$(LATENCY_KEY))
+
 latency: latency-rtl latency-netlist
 
 latency-rtl: | $(XCHECK_BUILD)
-	$(call sim_four_state,latency_tb,$(XCHECK_BUILD)/latency_rtl.log,tb/latency_tb.sv $(xcheck_sources) $(RTL_MODELS),$(XCHECK_DEFINES),,+case=$(LATENCY_CASE))
+	$(call sim_four_state,latency_tb,$(XCHECK_BUILD)/latency_rtl.log,tb/latency_tb.sv $(xcheck_sources) $(RTL_MODELS),$(XCHECK_DEFINES),,$(LATENCY_ARGS))
 
 latency-netlist: $(LATENCY_NETLIST) $(CELL_COPIES) | $(XCHECK_BUILD)
 	$(PYTHON) tb/latency_probes.py --lanes $(XCHECK_LANES) $(LATENCY_NETLIST) $(XCHECK_BUILD)/latency_probes.svh
-	$(call sim_four_state,latency_tb,$(XCHECK_BUILD)/latency_netlist.log,tb/latency_tb.sv $(LATENCY_NETLIST) $(NETLIST_MODELS),$(XCHECK_DEFINES) NETLIST,$(XCHECK_BUILD),+case=$(LATENCY_CASE))
+	$(call sim_four_state,latency_tb,$(XCHECK_BUILD)/latency_netlist.log,tb/latency_tb.sv $(LATENCY_NETLIST) $(NETLIST_MODELS),$(XCHECK_DEFINES) NETLIST,$(XCHECK_BUILD),$(LATENCY_ARGS))
+
+# Bad case of the pending row: the RTL run against a copy of the list with the level's row taken
+# out, or put in where the figure is met, must fail on that row alone.
+LATENCY_PENDING_BAD := $(XCHECK_BUILD)/pending_bad
+
+latency-pending-bad-case: | $(XCHECK_BUILD)
+	@mkdir -p $(LATENCY_PENDING_BAD)
+	@$(call pending_flip,$(LATENCY_KEY),$(LATENCY_PENDING_BAD)/pending)
+	@if ( $(call sim_four_state,latency_tb,$(LATENCY_PENDING_BAD)/latency.log,tb/latency_tb.sv $(xcheck_sources) \
+		$(RTL_MODELS),$(XCHECK_DEFINES),,+case=$(LATENCY_CASE) \
+		$(call pending_args,$(LATENCY_KEY),$(LATENCY_PENDING_BAD)/pending)) ) > /dev/null; then \
+		echo "bad case: the latency bench passed with the row $(LATENCY_KEY) $(call pending_flipped,$(LATENCY_KEY)) the pending list"; \
+		exit 1; fi
+	@if [ "$$(grep -c '^LATENCY error' $(LATENCY_PENDING_BAD)/latency.log)" != 1 ] || \
+		! grep -qE '^LATENCY error.* row $(LATENCY_KEY)( |$$)' $(LATENCY_PENDING_BAD)/latency.log; then \
+		echo "bad case: the latency bench failed for another reason, see $(LATENCY_PENDING_BAD)/latency.log"; exit 1; fi
+	@echo "bad case: the latency bench fails with the row $(LATENCY_KEY) $(call pending_flipped,$(LATENCY_KEY)) the pending list, as it must"
+	@grep '^LATENCY error' $(LATENCY_PENDING_BAD)/latency.log
 
 # BAD CASE OF THE READ PATH
 # A copy of the netlist with one more flop in front of the line store's data station must fail the
@@ -97,7 +121,7 @@ latency-bad-case: $(LATENCY_NETLIST) $(CELL_COPIES)
 	$(PYTHON) tb/read_path_delay.py --flops $(READ_PATH_FLOPS) $(LATENCY_NETLIST) $(LATENCY_BAD_BUILD)/netlist.v
 	$(PYTHON) tb/latency_probes.py --lanes $(XCHECK_LANES) $(LATENCY_BAD_BUILD)/netlist.v $(LATENCY_BAD_BUILD)/latency_probes.svh
 	@if ( $(call sim_four_state,latency_tb,$(LATENCY_BAD_BUILD)/latency.log,tb/latency_tb.sv $(LATENCY_BAD_BUILD)/netlist.v \
-		$(NETLIST_MODELS),$(XCHECK_DEFINES) NETLIST,$(LATENCY_BAD_BUILD),+case=$(LATENCY_CASE)) ); then \
+		$(NETLIST_MODELS),$(XCHECK_DEFINES) NETLIST,$(LATENCY_BAD_BUILD),$(LATENCY_ARGS)) ); then \
 		echo "bad case: the latency bench passed a netlist with $(read_path_flops) in the read path"; exit 1; fi
 	@grep -q '^LATENCY error.* read of address' $(LATENCY_BAD_BUILD)/latency.log || \
 		{ echo "bad case: the latency bench failed for another reason, see $(LATENCY_BAD_BUILD)/latency.log"; exit 1; }

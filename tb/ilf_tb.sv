@@ -281,6 +281,7 @@ module ilf_tb;
     int phase_seed;
     phase_seed = 1;
     void'($value$plusargs("seed=%d", phase_seed));
+    void'($value$plusargs("hclk_ns=%f", hclk_period));
     hclk_phase = 0.05 * real'(random_pick(random_step(random_seed(phase_seed, 1)), 40) + 1);
     #(hclk_phase);
     forever #(hclk_period / 2.0) hclk = ~hclk;
@@ -995,6 +996,193 @@ module ilf_tb;
     $display("FIGURE cycles %0d", cycles);
     $display("FIGURE workload_start_ns %0.1f", first_time);
     $display("FIGURE workload_end_ns %0.1f", done_time);
+    final_checks();
+  endtask
+
+  // ROW CHANGE AT EVERY SLOT
+  // Every row core offers its next header +header_wait cycles after its last block beat, so the draining port loses
+  // its grant at every slot. The figure is taken over the slots whose last output beat falls after that of slot
+  // (4, 0) and no later than that of slot (12, N-1). There the next transfer's header and the slot of the row above
+  // that the lag needs are expected 8 cycles before the draining transfer's last beat, and the run fails for every
+  // counted slot where they were not, because its idle cycles would then not be the row change's.
+  task automatic test_row_change();
+    localparam int FIRST_ROW = 4;
+    localparam int LAST_ROW = 12;
+    localparam int AHEAD = 8;
+    int     change_port [int];              // by r * MAX_CTU_COLS + k
+    int     change_port_before [int];       // port of the transfer granted before
+    longint change_offered [int];           // first cycle with valid on the header
+    longint change_last_before [int];       // last block beat of the transfer granted before
+    longint change_first_block [int];
+    int     header_wait;
+    int     beats [PORTS];
+    int     rows [PORTS];
+    int     columns [PORTS];
+    longint offered [PORTS];
+    int     port_before;
+    longint last_before;
+    int     last_seen;
+    longint since;
+    longint first_end;
+    longint last_end;
+    int     slots;
+    int     kept_grants;
+    int     late_headers;
+    int     late_rows;
+    int     gap;
+    int     gap_least;
+    int     gap_longest;
+    longint gap_total;
+    longint least_total;                     // cycles the slots' beats and blocks take at least
+    real    slot_cycles;
+    real    limit;
+    string  key;
+    string  figure;
+
+    if (!$value$plusargs("header_wait=%d", header_wait) || header_wait < 0) begin
+      fail("row_change needs +header_wait=N, the cycles from a last block beat to the next header");
+      finish_run();
+    end
+    if (geometry.ctu_rows <= LAST_ROW) begin
+      fail($sformatf("row_change needs more than %0d CTU rows, %s has %0d", LAST_ROW, folder, geometry.ctu_rows));
+      finish_run();
+    end
+    port_before = -1;
+    last_before = -1;
+    power_up(1'b0);
+    configure();
+    start_picture();
+    core_hold = 1'b0;
+
+    // Row-port handshakes, sampled half a cycle ahead of the accepting edge. cycle then holds the count that the
+    // scoreboard gives that edge. The first headers may have been taken before START.
+    @(negedge core_clk);
+    for (int n = 0; n < PORTS; n++) begin
+      beats[n] = open_beats[n];
+      rows[n] = open_row[n];
+      columns[n] = open_column[n];
+      offered[n] = beats[n] > 0 || row_valid[n] ? cycle : -1;
+    end
+    last_seen = beats_out;
+    since = cycle;
+    while (pictures_done < total) begin
+      @(negedge core_clk);
+      for (int n = 0; n < PORTS; n++) begin
+        if (row_valid[n] && beats[n] == 0 && offered[n] < 0)
+          offered[n] = cycle;
+        if (row_valid[n] && row_ready[n]) begin
+          beats[n]++;
+          if (beats[n] == 2) begin
+            change_port[rows[n] * MAX_CTU_COLS + columns[n]] = n;
+            change_port_before[rows[n] * MAX_CTU_COLS + columns[n]] = port_before;
+            change_offered[rows[n] * MAX_CTU_COLS + columns[n]] = offered[n];
+            change_last_before[rows[n] * MAX_CTU_COLS + columns[n]] = last_before;
+            change_first_block[rows[n] * MAX_CTU_COLS + columns[n]] = cycle;
+          end
+          if (beats[n] == transfer_beats(geometry, rows[n], columns[n])) begin
+            port_before = n;
+            last_before = cycle;
+            beats[n] = 0;
+            offered[n] = -1;
+            columns[n]++;
+            if (columns[n] == geometry.ctu_cols) begin
+              columns[n] = 0;
+              rows[n] = rows[n] + PORTS < geometry.ctu_rows ? rows[n] + PORTS : n;
+            end
+          end
+        end
+      end
+      if (beats_out != last_seen) begin
+        last_seen = beats_out;
+        since = cycle;
+      end else if (cycle - since > STALL_LIMIT) begin
+        fail($sformatf("no output beat for %0d cycles in the row-change run", STALL_LIMIT));
+        finish_run();
+      end
+    end
+
+    // Slots counted, and the row change in front of each
+    first_end = u_check.slot_done_cycle[FIRST_ROW][0];
+    last_end = u_check.slot_done_cycle[LAST_ROW][geometry.ctu_cols - 1];
+    slots = 0;
+    kept_grants = 0;
+    late_headers = 0;
+    late_rows = 0;
+    gap_least = 1 << 30;
+    gap_longest = 0;
+    gap_total = 0;
+    least_total = 0;
+    for (int r = 0; r < geometry.ctu_rows; r++)
+      for (int k = 0; k < geometry.ctu_cols; k++) begin
+        int index;
+        int needed;
+        int least;
+        if (u_check.slot_done_cycle[r][k] <= first_end || u_check.slot_done_cycle[r][k] > last_end)
+          continue;
+        slots++;
+
+        // A slot takes a step for each input beat and one more than its output blocks
+        least = 1 + (slot_last_col(geometry, k) - slot_first_col(geometry, k) + 1) *
+                    (slot_last_row(geometry, r) - slot_first_row(geometry, r) + 1);
+        if (transfer_beats(geometry, r, k) > least)
+          least = transfer_beats(geometry, r, k);
+        least_total += STEP_CYCLES * least;
+
+        index = r * MAX_CTU_COLS + k;
+        if (!change_port.exists(index)) begin
+          fail($sformatf("row_change: slot (%0d, %0d) was counted but never granted", r, k));
+          continue;
+        end
+        if (change_port[index] == change_port_before[index])
+          kept_grants++;
+        if (change_offered[index] > change_last_before[index] - AHEAD)
+          late_headers++;
+        needed = k + geometry.lag < geometry.ctu_cols - 1 ? k + geometry.lag : geometry.ctu_cols - 1;
+        if (r > 0 && u_check.slot_done_cycle[r - 1][needed] > change_last_before[index] - AHEAD)
+          late_rows++;
+        gap = int'(change_first_block[index] - change_last_before[index]);
+        gap_total += gap;
+        if (gap < gap_least)
+          gap_least = gap;
+        if (gap > gap_longest)
+          gap_longest = gap;
+      end
+    if (slots == 0) begin
+      fail("row_change: no slot ended between the two slots that bound the figure");
+      finish_run();
+    end
+    $display("row_change: headers %0d cycles after the last block, %0d slots from cycle %0d to %0d", header_wait, slots,
+             first_end, last_end);
+    $display("row_change: the draining port kept its grant for %0d slots", kept_grants);
+    $display("row_change: %0d headers and %0d slots of the row above came later than %0d cycles ahead", late_headers,
+             late_rows, AHEAD);
+    if (kept_grants > 0 || late_headers > 0 || late_rows > 0)
+      fail($sformatf("row_change: %0d of %0d counted slots came without a row change that was ready %0d cycles ahead",
+                     kept_grants + late_headers + late_rows, slots, AHEAD));
+    slot_cycles = real'(last_end - first_end) / real'(slots);
+    $display("FIGURE row_change_slots %0d", slots);
+    $display("FIGURE row_change_cycles %0d", last_end - first_end);
+    $display("FIGURE row_change_ctu_cycles %0.2f", slot_cycles);
+    $display("FIGURE row_change_ctu_cycles_at_16_lanes %0.2f", slot_cycles * real'(LANES) / 16.0);
+    $display("FIGURE row_change_least_ctu_cycles %0.2f", real'(least_total) / real'(slots));
+    $display("FIGURE row_change_gap_cycles %0.2f", real'(gap_total) / real'(slots));
+    $display("FIGURE row_change_gap_least_cycles %0d", gap_least);
+    $display("FIGURE row_change_gap_longest_cycles %0d", gap_longest);
+
+    // A miss passes only while signoff/pending lists it under the key that make passes, and a listed row fails once
+    // the figure is within the limit.
+    limit = 260.0 * 16.0 / real'(LANES);
+    key = "";
+    void'($value$plusargs("pending_key=%s", key));
+    figure = $sformatf("%0.2f cycles a slot against %0.0f at %0d lanes", slot_cycles, limit, LANES);
+    if (slot_cycles > limit && $test$plusargs("pending_listed"))
+      $display("row_change: %s, listed miss (signoff/pending: %s)", figure, key);
+    else if (slot_cycles > limit)
+      fail($sformatf("row_change: %s, a miss, and signoff/pending has no row %s", figure, key == "" ? "for it" : key));
+    else if ($test$plusargs("pending_listed"))
+      fail($sformatf("row_change: %s, within the limit, so the row %s must leave signoff/pending", figure, key));
+    else
+      $display("row_change: %s, met", figure);
     final_checks();
   endtask
 
@@ -1725,6 +1913,256 @@ module ilf_tb;
     final_checks();
   endtask
 
+  // START AROUND A CORE RESET
+  // A START that completes with OKAY once the hclk side has seen a core reset, or after a SOFT_RESET write, must arm
+  // its picture. The STATUS read right behind it must show the picture armed or busy, and the picture must end.
+  task automatic start_and_status(output logic [31:0] status);
+    op_count = 0;
+    op_add(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_START, 3'd2, 32'd1);
+    op_add(1'b1, HTRANS_NONSEQ, 1'b0, ADDR_STATUS, 3'd2, 32'd0);
+    op_check[1] = 1'b0;
+    ahb_run();
+    status = op_rdata[1];
+    starts++;
+    last_start_time = op_time[0];
+  endtask
+
+  task automatic expect_start_kept(logic [31:0] status, string what);
+    int done_before;
+    if (status[1:0] == 2'b00) begin
+      fail($sformatf("%s: STATUS reads 0 after a START that completed with OKAY", what));
+      starts--;
+      return;
+    end
+    done_before = pictures_done;
+    repeat (2000 * STEP_CYCLES)
+      if (!active && pictures_done == done_before)
+        @(posedge core_clk);
+    if (!active && pictures_done == done_before) begin
+      fail($sformatf("%s: STATUS reads %h, but the picture did not start", what, status));
+      starts--;
+      return;
+    end
+    wait_pictures(done_before + 1);
+    hclk_cycles(12);
+    read_expect(ADDR_INT_STATUS, INT_PICTURE_DONE, what);
+    ahb_write(ADDR_INT_STATUS, INT_PICTURE_DONE);
+  endtask
+
+  task automatic end_soft_window();
+    @(negedge core_clk);
+    starts = 0;
+    core_reset_time = $realtime;
+    pic_count_base = pictures_done;
+    soft_window = 1'b0;
+    core_flush = 1'b0;
+  endtask
+
+  task automatic test_start_near_reset();
+    logic [31:0] status;
+    realtime     fall;
+    realtime     rise;
+    realtime     lead;
+    int          edges;
+    power_up(1'b0);
+    configure();
+    core_hold = 1'b0;
+    start_and_status(status);
+    expect_start_kept(status, "first START");
+
+    // WHILE CORE_RST_N IS LOW
+    // The address phase starts 4 to 6 hclk cycles after the fall, and the pin rises once STATUS has been read.
+    for (int cycles = 4; cycles <= 6; cycles++) begin
+      settle(1'b1, 1'b1);
+      assert_core_reset();
+      fall = $realtime;
+      do
+        @(posedge hclk);
+      while ($realtime - fall < real'(cycles) * hclk_period);
+      start_and_status(status);
+      if ($realtime - fall < minimum_reset())
+        #(minimum_reset() - ($realtime - fall));
+      settle(1'b1, 1'b1);
+      core_rst_n = 1'b1;
+      expect_start_kept(status, $sformatf("START written %0d hclk cycles after core_rst_n fell", cycles));
+    end
+
+    // AFTER CORE_RST_N RISES
+    // The data phase of the START ends k half hclk cycles and a fraction of a cycle after the pin rises.
+    for (int half = 0; half <= 24; half++) begin
+      settle(1'b1, 1'b1);
+      assert_core_reset();
+      fall = $realtime;
+      @(posedge hclk);
+      edges = 0;
+      lead = real'(half) * hclk_period / 2.0 + 0.2;
+      rise = $realtime + 2.0 * hclk_period - lead;
+      while (rise < fall + minimum_reset() || !clear_of_edges(rise, 1'b1, 1'b1))
+        if (rise < fall + minimum_reset()) begin
+          edges++;
+          rise += hclk_period;
+        end else begin
+          rise -= 0.05;
+          lead += 0.05;
+        end
+      fork
+        begin
+          #(rise - $realtime);
+          core_rst_n = 1'b1;
+        end
+        begin
+          repeat (edges)
+            @(posedge hclk);
+          start_and_status(status);
+        end
+      join
+      expect_start_kept(status, $sformatf("START %0.2f ns (%0d half hclk cycles) after core_rst_n rose", lead, half));
+    end
+
+    // AFTER SOFT_RESET
+    // The START follows the SOFT_RESET write with 0 to 7 idle cycles between. The row cores are held until the
+    // soft reset is over, so that the picture starts after the window.
+    for (int idle = 0; idle < 8; idle++) begin
+      @(negedge core_clk);
+      core_flush = 1'b1;
+      soft_window = 1'b1;
+      op_count = 0;
+      op_add(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_SOFT_RESET, 3'd2, 32'd1);
+      repeat (idle)
+        op_add(1'b1, HTRANS_IDLE, 1'b0, ADDR_ID, 3'd2, 32'd0);
+      op_add(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_START, 3'd2, 32'd1);
+      op_add(1'b1, HTRANS_NONSEQ, 1'b0, ADDR_STATUS, 3'd2, 32'd0);
+      op_check[op_count - 1] = 1'b0;
+      ahb_run();
+      status = op_rdata[op_count - 1];
+      hclk_cycles(60);
+      end_soft_window();
+      starts = 1;
+      last_start_time = $realtime;
+      expect_start_kept(status, $sformatf("START with %0d idle hclk cycles after SOFT_RESET", idle));
+    end
+
+    // ARMED BEFORE SOFT_RESET
+    // With the row cores held the first picture stays busy, so the second START waits armed until the reset drops
+    // both.
+    @(negedge core_clk);
+    core_flush = 1'b1;
+    start_picture();
+    hclk_cycles(12);
+    start_picture();
+    read_expect(ADDR_STATUS, STATUS_BUSY | STATUS_ARMED, "second START behind a held picture");
+    soft_window = 1'b1;
+    ahb_write(ADDR_SOFT_RESET, 32'd1);
+    hclk_cycles(60);
+    end_soft_window();
+    read_expect(ADDR_STATUS, 32'd0, "START armed before SOFT_RESET");
+    expect_no_grant(300, "START armed before SOFT_RESET");
+
+    // BEFORE THE HCLK SIDE SEES CORE_RST_N
+    // The pin falls in the data phase of the START, so the write completes at the first hclk edge after the fall,
+    // before the hclk side can see the reset.
+    @(posedge hclk);
+    fall = $realtime + hclk_period + 0.3;
+    while (!clear_of_edges(fall, 1'b1, 1'b1))
+      fall += 0.05;
+    fork
+      begin
+        #(fall - $realtime);
+        assert_core_reset();
+      end
+      start_and_status(status);
+    join
+    #(minimum_reset() - ($realtime - fall));
+    settle(1'b1, 1'b1);
+    core_rst_n = 1'b1;
+    starts = 0;
+    hclk_cycles(12);
+    read_expect(ADDR_STATUS, 32'd0, "START in the cycle in which core_rst_n fell");
+    expect_no_grant(300, "START in the cycle in which core_rst_n fell");
+
+    run_pictures(1, 1'b1);
+    final_checks();
+  endtask
+
+  // EVENTS AROUND A CORE RESET
+  // picture_done and header_error of the core domain must reach INT_STATUS and irq when core_rst_n falls soon after
+  // the event. Each reset falls k hclk cycles and a random fraction of a cycle after the beat that caused it.
+  logic    header_watch = 1'b0;
+  realtime header_time = -1.0;
+
+  always @(posedge core_clk)
+    if (header_watch && row_valid[0] && row_ready[0]) begin
+      header_time = $realtime;
+      header_watch = 1'b0;
+    end
+
+  task automatic core_reset_after(realtime from, int cycles);
+    realtime fall;
+    fall = from + real'(cycles) * hclk_period + 0.05 * real'(host_draw(int'(hclk_period / 0.05)));
+    if (fall > $realtime)
+      #(fall - $realtime);
+    reset_pulse(1'b1, 1'b0, minimum_reset());
+  endtask
+
+  task automatic expect_event(logic [31:0] bits, realtime event_time, string what);
+    logic [31:0] value;
+    hclk_cycles(20);
+    ahb_read(ADDR_INT_STATUS, value);
+    if ((value & bits) != bits)
+      fail($sformatf("%s: INT_STATUS reads %h 20 hclk cycles after core_rst_n rose", what, value));
+    if (irq_rise_time < event_time)
+      fail($sformatf("%s: irq never rose", what));
+    ahb_write(ADDR_INT_STATUS, INT_PICTURE_DONE | INT_HEADER_ERROR);
+    hclk_cycles(2);
+  endtask
+
+  task automatic test_event_near_reset();
+    power_up(1'b0);
+    configure();
+    ahb_write(ADDR_INT_ENABLE, INT_PICTURE_DONE | INT_HEADER_ERROR);
+    ahb_write(ADDR_INT_STATUS, INT_PICTURE_DONE | INT_HEADER_ERROR | INT_START_OVERRUN);
+    core_hold = 1'b0;
+
+    // PICTURE_DONE
+    for (int cycles = 0; cycles <= 16; cycles++) begin
+      start_picture();
+      wait_pictures(pictures_done + 1);
+      core_reset_after(done_time, cycles);
+      expect_event(INT_PICTURE_DONE, done_time, $sformatf("core_rst_n %0d hclk cycles after the last beat", cycles));
+    end
+
+    // HEADER_ERROR
+    // After each reset port 0 takes a wrong first header, and the row cores are then held through the next reset,
+    // so that no new header sets the bit again before it is read. A header taken at one of the last three core edges
+    // before the domain enters reset sets no header_error, so the sweep starts one hclk cycle after the header.
+    header_error_allowed = 1'b1;
+    bad_header = 0;
+    core_flush = 1'b1;
+    reset_pulse(1'b1, 1'b0, minimum_reset());
+    for (int cycles = 1; cycles <= 8; cycles++) begin
+      header_time = -1.0;
+      header_watch = 1'b1;
+      @(negedge core_clk);
+      core_flush = 1'b0;
+      repeat (1000)
+        if (header_time < 0.0)
+          @(posedge core_clk);
+      if (header_time < 0.0) begin
+        fail("port 0 took no header in 1000 cycles after core_rst_n rose");
+        finish_run();
+      end
+      core_flush = 1'b1;
+      core_reset_after(header_time, cycles);
+      expect_event(INT_HEADER_ERROR, header_time, $sformatf("core_rst_n %0d hclk cycles after a wrong header", cycles));
+    end
+    bad_header = -1;
+    header_error_allowed = 1'b0;
+    core_flush = 1'b0;
+
+    run_pictures(1, 1'b1);
+    final_checks();
+  endtask
+
   // VERDICT
   task automatic finish_run();
     $display("test %s on %s: %0d pictures, %0d output beats, %0d core cycles", test_name, folder, pictures_done,
@@ -1819,6 +2257,8 @@ module ilf_tb;
       "core_reset": repeat_count = 2;
       "hreset":     repeat_count = 2;
       "reset_min":  repeat_count = 5;
+      "start_near_reset": repeat_count = 40;
+      "event_near_reset": repeat_count = 20;
       default: ;
     endcase
     void'($value$plusargs("repeat=%d", repeat_count));
@@ -1866,12 +2306,15 @@ module ilf_tb;
     case (test_name)
       "stream", "stress":   test_stream();
       "workload":           test_workload();
+      "row_change":         test_row_change();
       "ahb":                test_ahb();
       "core_reset":         test_core_reset();
       "hreset":             test_hreset();
       "reset_min":          test_reset_min();
       "reset_mid_transfer": test_reset_mid_transfer();
       "soft_reset_sweep":   test_soft_reset_sweep();
+      "start_near_reset":   test_start_near_reset();
+      "event_near_reset":   test_event_near_reset();
       default:              fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -55,6 +55,12 @@ module ilf_tb_row_core
   logic [63:0] random_state;
   logic        seeded = 1'b0;
 
+  // With +header_wait=N every header after the first is offered exactly N cycles after the last block beat, in place
+  // of the random delay.
+  int          header_wait = -1;
+
+  initial void'($value$plusargs("header_wait=%d", header_wait));
+
   initial valid = 1'b0;
 
   function automatic logic [271:0] current_beat();
@@ -113,7 +119,7 @@ module ilf_tb_row_core
         end
       end
       beats_in_transfer = transfer_beats(geometry, row, column);
-      idle = length % (delay_max + 1);
+      idle = header_wait >= 0 ? header_wait : length % (delay_max + 1);
     end else if (beat == beats_in_transfer - 1 && draw < last_gap_percent)
       idle = 1 + length % (4 * gap_max);
     else if (draw < gap_percent)

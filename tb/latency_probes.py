@@ -19,6 +19,7 @@ def registers(lanes):
     common = [
         ("probe_slot_row", "u_scheduler.slot_row", 8, None),
         ("probe_slot_col", "u_scheduler.slot_col", 8, None),
+        ("probe_slot_start", "u_scheduler.slot_picture_start", 1, None),
         ("probe_read_valid", "u_line_store.read_valid_q", 1, None),
         ("probe_read_address", "u_line_store.read_address_q", 8, None),
         ("probe_read_group", "u_line_store.read_group_q", 2, None),

@@ -135,6 +135,7 @@ module latency_tb;
   logic [8:0]          probe_received [8];
   logic [7:0]          probe_slot_row;
   logic [7:0]          probe_slot_col;
+  logic                probe_slot_start;           // first slot of a picture, so that its load shows
   logic                probe_read_valid;
   logic [7:0]          probe_read_address;
   logic [1:0]          probe_read_group;
@@ -156,6 +157,7 @@ module latency_tb;
   end
   assign probe_slot_row = dut.u_scheduler.slot_row;
   assign probe_slot_col = dut.u_scheduler.slot_col;
+  assign probe_slot_start = dut.u_scheduler.slot_picture_start;
   assign probe_read_tag = dut.u_deblock_v.tag_q[READ_STAGE];
   assign probe_above = dut.u_deblock_h.above_q;
   assign probe_step_clk = dut.u_deblock_h.u_clock_gate.gated_clk;
@@ -408,6 +410,10 @@ module latency_tb;
   // edge that takes the header into the skid buffer when the sequencer is waiting for it. At 8 and
   // 4 lanes the edge that loads read_address_q issues every read. A read whose data above_q
   // already holds cannot be timed, and is counted as skipped.
+  //
+  // Every timed read is also counted from the edge at which the scheduler loaded its slot's
+  // descriptor, found by the slot fields of the read's tag. The requirement's budget runs from
+  // there, and the longest of these is judged against the same limit.
   typedef struct {
     longint       issue;                         // active edges at the issue
     longint       issue_cycle;
@@ -418,6 +424,10 @@ module latency_tb;
     logic [79:0]  chroma;
     bit           header;
     longint       descriptor_cycle;
+    longint       descriptor_issue;              // active edges at the load of the slot's descriptor
+    int           slot_row;
+    int           slot_col;
+    int           column;                        // j of the issuing step
   } read_t;
 
   typedef struct {
@@ -428,7 +438,8 @@ module latency_tb;
 
   read_t       reads [$];
   longint      descriptor_loaded [bit [15:0]];
-  logic [15:0] descriptor_before = 'x;
+  longint      descriptor_active [bit [15:0]];
+  logic [16:0] descriptor_before = 'x;
   longint      step_active_before = 0;
   longint      step_cycle_before = 0;
   bit          waiting_before = 1'b0;
@@ -440,6 +451,9 @@ module latency_tb;
   int          read_skipped = 0;
   int          descriptor_min = 1000;
   int          descriptor_count = 0;
+  span_t       scheduler_reads = '{0, 1000, 0};
+  int          scheduler_raw_max = 0;
+  string       scheduler_longest = "none";
 
   function automatic void add_span(ref span_t span, input int cycles);
     span.count++;
@@ -465,9 +479,12 @@ module latency_tb;
       if (step || phase_before !== 2'(LAST_PHASE))
         active++;
 
-      if ({probe_slot_row, probe_slot_col} !== descriptor_before) begin
-        descriptor_before = {probe_slot_row, probe_slot_col};
-        descriptor_loaded[descriptor_before] = cycle;
+      // The descriptor of the first slot after the reset loads the reset value of the row and
+      // column again, and only the picture-start flag shows that load.
+      if ({probe_slot_start, probe_slot_row, probe_slot_col} !== descriptor_before) begin
+        descriptor_before = {probe_slot_start, probe_slot_row, probe_slot_col};
+        descriptor_loaded[descriptor_before[15:0]] = cycle;
+        descriptor_active[descriptor_before[15:0]] = active;
       end
 
       if (PHASES == 1) begin
@@ -495,10 +512,19 @@ module latency_tb;
           if (cycles > READ_LIMIT)
             fail($sformatf("%s read of address %0d group %0d took %0d cycles", reads[0].header ? "header" : "block",
                            reads[0].address, reads[0].group, cycles));
-          if (reads[0].descriptor_cycle >= 0) begin
+          if (reads[0].header && reads[0].descriptor_cycle >= 0) begin
             descriptor_count++;
             if (int'(cycle - reads[0].descriptor_cycle) < descriptor_min)
               descriptor_min = int'(cycle - reads[0].descriptor_cycle);
+          end
+          if (reads[0].descriptor_cycle >= 0) begin
+            if (int'(active - reads[0].descriptor_issue) > scheduler_reads.longest)
+              scheduler_longest = $sformatf("%s read of slot (%0d, %0d), step column %0d, address %0d",
+                                            reads[0].header ? "header" : "block", reads[0].slot_row, reads[0].slot_col,
+                                            reads[0].column, reads[0].address);
+            add_span(scheduler_reads, int'(active - reads[0].descriptor_issue));
+            if (int'(cycle - reads[0].descriptor_cycle) > scheduler_raw_max)
+              scheduler_raw_max = int'(cycle - reads[0].descriptor_cycle);
           end
           void'(reads.pop_front());
         end else if (step_edges - reads[0].step > 16) begin
@@ -524,8 +550,16 @@ module latency_tb;
           wait_start = -1;
         end
         read.descriptor_cycle = -1;
-        if (read.header && descriptor_loaded.exists({probe_read_tag[58:51], probe_read_tag[66:59]}))
+        read.descriptor_issue = -1;
+        read.slot_row = probe_read_tag[58:51];
+        read.slot_col = probe_read_tag[66:59];
+        read.column = probe_read_tag[22:18];
+        if (descriptor_loaded.exists({probe_read_tag[58:51], probe_read_tag[66:59]})) begin
           read.descriptor_cycle = descriptor_loaded[{probe_read_tag[58:51], probe_read_tag[66:59]}];
+          read.descriptor_issue = descriptor_active[{probe_read_tag[58:51], probe_read_tag[66:59]}];
+        end else
+          fail($sformatf("%s read of slot (%0d, %0d) found no load of its descriptor", read.header ? "header" : "block",
+                         probe_read_tag[58:51], probe_read_tag[66:59]));
         stored_words(read.address, read.group, read.luma, read.chroma);
         if ($isunknown({read.luma, read.chroma}) || probe_above === {read.chroma, read.luma})
           read_skipped++;
@@ -615,6 +649,29 @@ module latency_tb;
     finish_run();
   end
 
+  // READ FROM THE SCHEDULER
+  // The figure is over the limit at every level, a known miss of the requirement. make passes the key of
+  // the level's row in signoff/pending and +pending_listed when the row is there. A miss passes only
+  // as a listed one, and a listed row fails once the figure is within the limit.
+  task automatic judge_scheduler_reads();
+    string key;
+    string figure;
+    key = "";
+    void'($value$plusargs("pending_key=%s", key));
+    figure = $sformatf("line-store read from the scheduler's descriptor, longest %0d cycles of %0d reads against %0d",
+                       scheduler_reads.longest, scheduler_reads.count, READ_LIMIT);
+    if (scheduler_reads.count == 0)
+      fail("no read was timed from the scheduler's descriptor");
+    else if (scheduler_reads.longest > READ_LIMIT && $test$plusargs("pending_listed"))
+      $display("LATENCY %s: listed miss (signoff/pending: %s)", figure, key);
+    else if (scheduler_reads.longest > READ_LIMIT)
+      fail($sformatf("%s: a miss, and signoff/pending has no row %s", figure, key == "" ? "for it" : key));
+    else if ($test$plusargs("pending_listed"))
+      fail($sformatf("%s: within the limit, so the row %s must leave signoff/pending", figure, key));
+    else
+      $display("LATENCY %s: met", figure);
+  endtask
+
   task automatic finish_run();
     $display("FIGURE last_beat_to_received_cycles %0d", last_beat_max);
     $display("FIGURE last_beat_to_received_least_cycles %0d", last_beat_count > 0 ? last_beat_min : -1);
@@ -623,10 +680,14 @@ module latency_tb;
     $display("FIGURE header_read_cycles %0d", header_reads.longest);
     $display("FIGURE header_read_least_cycles %0d", header_reads.count > 0 ? header_reads.least : -1);
     $display("FIGURE descriptor_to_above_cycles %0d", descriptor_count > 0 ? descriptor_min : -1);
+    $display("FIGURE line_store_read_from_scheduler_cycles %0d", scheduler_reads.longest);
+    $display("FIGURE line_store_read_from_scheduler_least_cycles %0d",
+             scheduler_reads.count > 0 ? scheduler_reads.least : -1);
     $display("LATENCY lanes %0d, phases %0d", LANES, PHASES);
     $display("LATENCY last beats %0d, block reads %0d, header reads %0d (%0d skipped as unknown or already in above_q)",
              last_beat_count, block_reads.count, header_reads.count, read_skipped);
-    $display("LATENCY longest read with stalls %0d cycles", read_raw_max);
+    $display("LATENCY longest read with stalls %0d cycles, %0d from the scheduler", read_raw_max, scheduler_raw_max);
+    $display("LATENCY longest read from the scheduler: %s", scheduler_longest);
     if (!received_present)
       fail("u_scheduler.received is not in the netlist, so the last-beat path has no end point");
     if (received_present && last_beat_count == 0)
@@ -635,6 +696,7 @@ module latency_tb;
       fail("no block read reached above_q");
     if (header_reads.count == 0)
       fail("no header read reached above_q");
+    judge_scheduler_reads();
     for (int n = 0; n < 8; n++)
       if (last_accepts[n].size() != 0)
         fail($sformatf("port %0d: %0d last beats never reached received", n, last_accepts[n].size()));
