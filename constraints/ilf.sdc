@@ -49,8 +49,8 @@ foreach macro {fakeram7_256x32 fakeram_256x64 fakeregfile_64x64} {
 
 # TEST CONTROLS
 if {$mode eq "shift"} {
-    # Shift mode selects the scan input of every flop, bypasses the reset synchronizers and opens the clock gates.
-    set_case_analysis 1 [get_ports scan_en]
+    # Shift mode bypasses the reset synchronizers and opens the clock gates. scan_en is left
+    # free, so that its tree to the scan enables is timed from the tester (SCAN below).
     set_case_analysis 1 [get_ports test_mode]
 } elseif {$mode eq "func"} {
     # Functional mode holds the scan mux on the data path and the reset bypass off.
@@ -115,9 +115,16 @@ set_input_delay {*}$ahb_ports -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ahb_ports -max $ahb_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$ahb_ports -min 0 [get_ports {scan_out[15]}]
 
-# The layout flow times scan_en for hold alone. Its setup at the functional period
-# made repair spend effort on the enable tree, which sign-off times in shift mode at 10 ns.
-if {$mode eq "flow"} {
+# The tester changes scan_en within the shift budget after a clock edge, and the enable
+# tree must settle before the next edge, the capture edge included. Sign-off times that in
+# shift mode at 10 ns. The layout flow times scan_en for hold alone, because its setup at
+# the functional period made repair spend effort on the enable tree.
+if {$mode eq "shift"} {
+    set_input_delay {*}$core_ports -max $scan_budget [get_ports scan_en]
+    set_input_delay {*}$core_ports -min 0 [get_ports scan_en]
+    set_input_delay {*}$ahb_ports -max $scan_budget -add_delay [get_ports scan_en]
+    set_input_delay {*}$ahb_ports -min 0 -add_delay [get_ports scan_en]
+} elseif {$mode eq "flow"} {
     set_input_delay {*}$core_ports -min 0 [get_ports scan_en]
     set_input_delay {*}$ahb_ports -min 0 -add_delay [get_ports scan_en]
 }

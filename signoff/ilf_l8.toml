@@ -59,6 +59,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # CLOCK CROSSINGS
 [[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "hresetn"]
+reason = "in scan test test_mode bypasses both reset synchronizers and the tester holds the resets still while it shifts and captures; shift mode leaves scan_en free, so the pins' direct paths to the flops are searched"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset_sync.release_q"]
