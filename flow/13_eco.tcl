@@ -5,6 +5,7 @@ read_stage 12_fill {slow fast}
 set_propagated_clock [all_clocks]
 unset_dont_use $hold_cells
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # PARASITICS
 # Sign-off's own SPEF files serve where a run left them (ECO_SPEF_DIR, its parasitics
@@ -29,6 +30,57 @@ foreach inst [$block getInsts] {
 # found single row inputs a few ps short at the fast corner. Setup repair keeps the logic
 # and pin order, so that the netlist differs from the routed one in sizes and buffers only.
 global_route -start_incremental
+
+# SRAM CLOCK TRUNKS
+# Repair leaves clock nets alone, yet a trunk that feeds the clock buffers of a column of
+# SRAMs can end over the 320 ps slew limit once extracted (331 ps at SS on 29 SRAMs). A
+# stronger buffer left 324 ps, a buffer level below the trunk took hold at every SRAM input
+# of the column, and a trunk moved to its loads left the wire before it unbuffered. Such a
+# trunk therefore gets a copy beside it, on the same input, which takes the loads of one
+# half of the column, so the tree keeps its depth.
+set trunk_slew_limit [expr {320.0 * (1.0 - $eco_slew_margin / 100.0)}]
+foreach trunk [get_cells -quiet sram_clock_trunk*] {
+    set trunk_name [get_full_name $trunk]
+    set inst [$block findInst $trunk_name]
+    set net [[$inst findITerm Y] getNet]
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    set worst 0.0
+    foreach pin $loads {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $trunk_slew_limit} continue
+
+    set placed {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend placed [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+    set xs [lmap load $placed { lindex $load 1 }]
+    set ys [lmap load $placed { lindex $load 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set placed [lsort -integer -index $axis $placed]
+    set moved [lrange $placed [expr {[llength $placed] / 2}] end]
+    puts "trunk $trunk_name: [format %.1f $worst] ps at its [llength $placed] loads, [llength $moved] to a copy"
+
+    set copy [odb::dbInst_create $block [$inst getMaster] ${trunk_name}_copy]
+    set copy_net [odb::dbNet_create $block [$net getName]_copy]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach load $moved {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
 # test_mode is held by case analysis, so repair leaves its net alone, yet sign-off reads
 # its slew in both modes: 30 clock-gate test pins were up to 0.45 ns against 0.32. The case
 # is lifted for the electrical repair only.
@@ -43,7 +95,6 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # buffering before placement skips them and leaves them to repair, which on some outlines
 # keeps a load on the port's own wire. Sign-off wants a buffer first, so a reset input with
 # any load but a buffer gets one buffer next to its pin, in front of all its loads.
-set dbu [$block getDbUnitsPerMicron]
 set port_buffer_cell BUFx4_ASAP7_75t_R
 foreach port {core_rst_n hresetn} {
     set bterm [$block findBTerm $port]
