@@ -344,17 +344,17 @@ in ``ahb_regs``.
      - ``u_soft_reset_cdc.request_q``, ``held_valid_q``, ``held_data_q`` (1)
      - ``u_soft_reset_cdc.u_request_sync``, ``dst_valid``, ``dst_data``
      - ``handshake_cdc``
+   * - ``CTRL.enable``, hclk to core
+     - ``u_ctrl_cdc.request_q``, ``held_valid_q``, ``held_data_q`` (1)
+     - ``u_ctrl_cdc.u_request_sync``, ``dst_valid``, ``dst_data``
+     - ``handshake_cdc``
    * - status snapshot, core to hclk
      - ``u_status_cdc.request_q``, ``held_valid_q``, ``held_data_q`` (148)
      - ``u_status_cdc.u_request_sync``, ``dst_valid``, ``dst_data``
      - ``handshake_cdc``
-   * - acknowledges of the three handshakes, back to the source
+   * - acknowledges of the four handshakes, back to the source
      - ``acknowledge_q`` of each
      - ``u_acknowledge_sync`` of each
-     - ``sync_2ff``
-   * - ``CTRL.enable`` and its written flag, hclk to core
-     - ``enable_q``, ``ctrl_written_q``
-     - ``u_enable_sync``
      - ``sync_2ff``
    * - core domain in reset, with and without the soft reset, to hclk
      - ``core_alive_q``, ``core_pin_alive_q``
@@ -362,43 +362,52 @@ in ``ahb_regs``.
      - ``sync_2ff``
    * - hclk domain in reset, to core
      - ``u_hclk_reset_sync.release_q``
-     - ``u_hclk_alive_sync``
+     - ``u_hclk_alive_sync``, ``u_event_reset_sync``
      - ``sync_2ff``
 
 The held word and valid bit of a handshake are read in the destination only
 when the synchronized request has changed, and they do not change until the
 acknowledge returns. The soft reset request therefore reaches the core
 domain only through ``u_soft_reset_cdc``, and the 16-cycle count and the
-core reset register that follow it are core-domain flops. We traced the
-inputs of every register of the elaborated design back to registers of the
-other clock, with ``test_mode`` held low, and found exactly the crossings
-above. ``core_rst_n`` and ``hresetn`` reach only their reset synchronizers.
+core reset register that follow it are core-domain flops. No other register
+takes an input from a register of the other clock, and the crossing list of
+the sign-off configuration names the same registers. ``core_rst_n`` and
+``hresetn`` reach only their reset synchronizers.
 
 ``handshake_cdc`` sends one word with a request toggle and returns an
 acknowledge toggle. The word and a valid bit are held in the source until the
 acknowledge returns, and the destination takes them when the synchronized
 toggle changes. A reset of the source turns the toggle back to 0, which the
 destination sees as one more word. The valid bit is cleared by the same
-reset, so that word carries nothing and is dropped. While either side sees
-the other in reset it clears its own half, so both restart from 0. This
-relies on the minimum reset length of the specification: the far side must
-notice a reset before it ends.
+reset, so that word carries nothing and is dropped. In the three
+handshakes from ``hclk`` to the core, either side clears its own half while
+it sees the other in reset, so both restart from 0. This relies on the
+minimum reset length of the specification: the far side must notice a reset
+before it ends. The status handshake takes ``hresetn`` alone, on the core
+side through ``u_event_reset_sync``, and runs on through a core reset.
 
 The status snapshot holds ``busy``, three event flags (picture started,
 picture done, header error), the core's picture count and the eight
 ``ref_progress`` values. The core sends a new snapshot whenever the
 handshake is free. An event waits in its flag until a snapshot has taken it,
-so none is lost outside a reset. While the core domain sees the ``hclk``
-domain in reset (``hclk_reset_seen``) it clears the flags, so an event of
-that time is dropped rather than reported once ``hresetn`` has ended. The
-``hclk`` side discards what arrives during its own reset, because
-``int_status_q`` and the destination half of the handshake are held in
-reset. Events within the synchronizer delay after the release (two ``hclk``
-edges and about three ``core_clk`` edges) are dropped as well. Counting the
-flops on the way, a round trip
-takes at most about 4.5 ``hclk`` cycles, which keeps ``STATUS``,
-``PIC_COUNT`` and ``FILTERED`` within 7.5 ``hclk`` cycles of the core
-domain. This was not measured.
+so none is lost outside an ``hresetn``. The picture-done and header-error
+flags are cleared only while ``u_event_reset_sync`` shows the ``hclk`` domain
+in reset, so an event of that time is dropped rather than reported once
+``hresetn`` has ended, and a core reset keeps them. The started flag belongs
+to the request that the core domain took, so a core reset clears it, and so
+does ``hclk_reset_seen``. The ``hclk`` side discards what arrives during its
+own reset, because ``int_status_q`` and the destination half of the
+handshake are held in reset. Events within the synchronizer delay after the
+release (two ``hclk`` edges and two ``core_clk`` edges) are dropped as well.
+Counting the flops on the way, a round trip takes at most three ``hclk`` and
+three ``core_clk`` cycles, and a value or a flag that just missed a snapshot
+reaches its ``hclk`` register at most seven ``hclk`` and three ``core_clk``
+cycles after the core edge that sets it. The edges of the two clocks cannot
+all fall at their worst together, so the bound is eight ``hclk`` cycles over
+the whole ``hclk`` range. The picture-done flag sets two ``core_clk`` edges
+after the accepting edge of the last beat, the header-error flag four edges
+after the port takes the header, and the started flag one edge after
+``start_taken``.
 
 START and enable
 ^^^^^^^^^^^^^^^^
@@ -407,12 +416,25 @@ A START write copies the four configuration registers and sets
 ``STATUS.armed``. The copy is sent once the start handshake is free, and the
 core domain derives W/4, H/4, N and R from it before it raises
 ``start_pending``. ``armed`` clears when a snapshot reports that the picture
-started. A START while armed sets ``start_overrun``.
+started and the request has been sent (``start_sent_q``). A START while
+armed sets ``start_overrun``.
 
-After an ``hresetn`` alone, CTRL reads 0 again while a running picture must go
-on. The core domain therefore keeps its last enable until CTRL has been
-written after the reset, which the written flag in ``u_enable_sync`` tells
-it.
+A core reset drops only the request armed before it (``start_drop``), at
+the SOFT_RESET write or at the rising edge of ``core_pin_reset_seen``, which
+follows ``core_rst_n`` through ``core_pin_alive_q`` and two ``hclk`` flops. A
+START written later stays armed. Sending waits while the ``hclk`` side sees
+the core domain in reset, and from a SOFT_RESET write until that reset is
+seen (``start_hold``), so that the started event of an older request cannot
+clear a newer one.
+
+CTRL crosses in ``u_ctrl_cdc``. A word is sent after each write
+(``ctrl_pending_q``), and writes that come while one is in flight share the
+next word.
+After an ``hresetn`` alone, CTRL reads 0 again while a running picture must
+go on, and as no word is sent the core domain keeps its last enable. A core
+reset clears the core's enable, and while the ``hclk`` side sees that reset
+it marks CTRL pending again if CTRL has been written since ``hresetn``
+(``ctrl_written_q``), so the last value is sent once the reset ends.
 
 AHB timing
 ^^^^^^^^^^
@@ -438,7 +460,8 @@ Resets
      - hclk domain
    * - ``core_rst_n``
      - all control state cleared, ready low
-     - armed, busy, PIC_COUNT and FILTERED cleared, start request dropped
+     - request armed before the reset dropped, busy, PIC_COUNT and FILTERED
+       cleared, INT_STATUS kept, CTRL sent again
    * - SOFT_RESET write
      - as ``core_rst_n`` for 16 cycles (``soft_reset_count_q``)
      - as for ``core_rst_n``
@@ -455,7 +478,7 @@ synchronizers do.
 The core domain's reset is the register ``core_reset_q``, which loads the
 synchronized pin reset and the soft reset count one edge ahead of the domain
 (see the row ports). A SOFT_RESET thus holds the domain for exactly 16
-edges, as before.
+edges.
 
 ``hreadyout`` and ``hresp`` are the only outputs that are not taken straight
 from a flop. Each is ``phase_q`` through one gate with the synchronized
@@ -513,10 +536,13 @@ a header that may have been taken (blocks then move on several ports).
 Open points
 -----------
 
-- A port change leaves 2 to 5 idle cycles at the pipeline input, against one
-  cycle in the plan's throughput budget. The grant waits until the chains are
-  empty, and the path from the release through the station, the scheduler
-  and the grant register to the next port takes three of those cycles. With
+- A port change leaves up to seven idle cycles at the pipeline input (5 at
+  most in the smoke bench), against one cycle in the plan's throughput
+  budget. The grant waits until the chains are empty, and the path from the
+  release through the station, the scheduler and the grant register to the
+  next port takes three of those cycles. The release takes one more when the
+  draining port's next transfer is eligible but its header is late, and the
+  new header passes one to four stations. With
   row cores that always hold their next transfer the port changes once a CTU
   row (0.12 cycle a CTU at 1920x1080), but a run that changes rows at every
   slot would cost about 4 cycles a slot.

@@ -112,10 +112,10 @@ parallel arcs reads them as intended.
 Clocks
 ------
 
-``core_clk`` runs at 1.05 GHz (0.952 ns) and ``hclk`` at 400 MHz (2.5 ns),
-with the domains of Interface, section Clocks and resets. The two clocks are
-asynchronous and need no phase relation. Both must run while either reset is
-asserted.
+``core_clk`` runs at 1.05 GHz (0.952 ns) and ``hclk`` at any frequency from
+262.5 MHz (3.81 ns) to 400 MHz (2.5 ns), with the domains of Interface,
+section Clocks and resets. The two clocks are asynchronous and need no phase
+relation. Both must run while either reset is asserted.
 
 The Liberty models time everything from the block's clock pins, so their arcs
 contain the block's own clock tree. They give its insertion delay as the
@@ -187,11 +187,23 @@ the throughput does not. The block meets 260 cycles a 64x64 CTU only at one
 beat a cycle (258.65 cycles at 1920x1080 in the testbench's sustained workload,
 with no gaps and no stalls, Testbench, section Throughput). Every gap cycle in
 a granted transfer costs the whole filter a cycle, so once granted, a row core
-must send its beats in consecutive cycles. It keeps the grant into its next
-transfer with no idle cycle when that transfer is eligible and its header
-follows the last block directly. A transfer of another port follows with at
-most one idle cycle when its header has waited in its port since 8 cycles
-before the draining transfer's last beat.
+must send its beats in consecutive cycles. It keeps the grant, ahead of any
+older row and with no idle cycle, for the next transfer of its CTU row when
+that transfer is eligible and its header has reached the port by the edge at
+which the last block leaves the port. While the pipeline takes a beat every
+cycle, the header must therefore follow the last block directly. While the
+pipeline stalls, that edge can come some cycles after the last block's
+handshake (Interface, section Scheduling rules seen at the ports). A transfer
+of another port is granted only once the draining transfer's last block has
+reached the pipeline, which leaves up to seven idle cycles at the pipeline
+input, even when its header has waited in its port since 8 cycles before the
+draining transfer's last beat. With a row change at every slot the block
+takes 262.74 cycles a 64x64 CTU at 1920x1080 and 16 lanes, 4 to 6 idle cycles
+a change, which misses the 260 of the requirement (Testbench, section
+Throughput). At 8 and 4 lanes it stays within 520 and 1,040 (515.96 and
+1,030.36). At 16 lanes a row core should therefore offer its next header as
+soon as its last block is accepted whenever it holds that transfer, so that
+the grant stays on its port.
 
 The block grants transfer c+1 of row r only when row r-1 is far enough ahead
 (Interface, section Scheduling rules seen at the ports), with the margin set
@@ -232,9 +244,9 @@ and the pipeline stops when the buffer is full. At full rate the stream
 carries a block almost every cycle (256 blocks a 64x64 CTU in 258.65 cycles),
 so each cycle with ``m_axis_tready`` low costs the filter about one cycle. The
 260-cycle requirement leaves 1.35 cycles a 64x64 CTU at 1920x1080 for row-core
-gaps and stream stalls together, and the estimate for 1920x1088 in the Design
-plan, section Throughput, leaves 0.5. The writer must therefore accept one
-beat a cycle sustained, 30 bytes of samples at 1.05 GHz.
+gaps and stream stalls together when the row cores hold their next transfer,
+and nothing when rows change at every slot (Row cores, above). The writer must
+therefore accept one beat a cycle sustained, 30 bytes of samples at 1.05 GHz.
 
 Reference fetch
 ---------------
@@ -296,8 +308,9 @@ two-flop synchronizer on their own clock. Each must stay low for at least 16
 ``core_clk`` cycles and at least 4 ``hclk`` cycles with both clocks running,
 which is 15.2 ns at the rated clocks (Interface, section Clocks and resets,
 and the Design plan, section Resets). After the pin rises the domain stays in
-reset for two more cycles of its own clock. In scan test ``test_mode``
-bypasses both synchronizers.
+reset for two more cycles of its own clock, and the core domain for one more
+through its reset register. In scan test ``test_mode`` bypasses both
+synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -308,14 +321,17 @@ bypasses both synchronizers.
    * - ``core_rst_n``
      - ``row<n>_ready`` and ``m_axis_tvalid`` low from the first ``core_clk``
        edge after the pin falls. The picture is abandoned, and every
-       ``ref_progress<n>`` returns to 0. An armed START is dropped, and
-       ``STATUS.busy``, ``PIC_COUNT`` and ``FILTERED`` read 0. Other
-       registers keep their contents.
+       ``ref_progress<n>`` returns to 0. A START armed before the ``hclk``
+       side sees the reset is dropped, and a later one stays armed.
+       ``STATUS.busy``, ``PIC_COUNT`` and ``FILTERED`` read 0. ``INT_STATUS``
+       and the other registers keep their contents.
      - Restart the row cores (below), take the picture on the stream as cut
        off, restart the bases of reference fetch at 0, and write START again.
+       START needs no wait after the reset.
    * - SOFT_RESET write
      - The core domain is reset as by ``core_rst_n`` for 16 ``core_clk``
-       cycles. Ready and valid are already low at its first edge.
+       cycles. Ready and valid are already low at its first edge. A START
+       armed before the write is dropped.
      - As for ``core_rst_n``. The block gives the row cores no signal, so
        software clears them at the write.
    * - ``hresetn``
@@ -618,40 +634,48 @@ to 14 are clocked by ``core_clk`` and chain 15 by ``hclk``. In shift,
 100 MHz in phase. In functional use both are low. ``test_mode`` also bypasses
 the reset synchronizers and forces every clock gate open.
 
-.. list-table:: Scan chains (r09)
+.. list-table:: Scan chains (r10)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops each
      - At ``scan_out``
-   * - 0, 1, 3, 5, 7, 9, 11, 13
+   * - 0, 3, 6, 9, 12
      - ``core_clk``
      - 2,171
      - inverted
-   * - 2, 4, 6, 8, 10, 12, 14
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
      - ``core_clk``
      - 2,172
      - as shifted in
    * - 15
      - ``hclk``
-     - 447
+     - 455
      - inverted
 
 Every scan flop inverts, so a chain of odd length returns the stream inverted.
-The 33,019 flops, 472 of them spare flops, take 2,172 shift cycles to load,
+The 33,030 flops, 472 of them spare flops, take 2,172 shift cycles to load,
 21.7 us at 100 MHz. ``scan_chains.txt`` in the hand-off lists every flop in
 its chain. The shift check of Own checks, section Scan shift, passed on the
-r08 final netlist.
+r10 final netlist.
 
 ``scan_en`` is static in functional use and must be held at 0 there. The
-Liberty models time it for functional clocks, with a setup arc of 2590.6 ps on
-``core_clk`` and 1083.4 ps on ``hclk`` at slow (r09). A functional timing of
-the chip would report the first as a violation unless ``scan_en`` is held by
-case analysis. ``test_mode`` has no arcs in the models, which hold it at 0.
-Shift timing is not in the hand-off. The sign-off run times shift mode at
-10 ns with 1.0 ns budgets on the scan ports. Its worst setup slack there was
-+8.337 ns at SS and its worst hold slack +8.8 ps at FF (r08).
+Liberty models time it for functional clocks, with a setup arc of about
+3.1 ns on ``core_clk`` at slow (r10), the delay of its tree to the 33,030 scan
+enables. A functional timing of the chip would report it as a violation
+unless ``scan_en`` is held by case analysis. ``test_mode`` has no arcs in the
+models, which hold it at 0. Shift timing is not in the hand-off. The sign-off
+run times shift mode at 10 ns with 1.0 ns budgets on the scan ports and on
+``scan_en``, which is left free there, so the tree from ``scan_en`` to every
+scan enable is timed for the edge after each change, the capture edge
+included. The tester must therefore change ``scan_en`` within 1.0 ns after a
+clock edge, and the next edge must follow a whole 10 ns period later.
+In the sign-off checks on r10 (``--only slack,electrical``) the worst setup
+slack of shift mode is +5.656 ns at SS, on the path from ``scan_en`` to the
+scan enable of ``u_row_counters.held_q[2]``, which the tree reaches 4.30 ns
+after the clock edge, the 1.0 ns budget included. Hold in shift mode is met
+at every corner, as in functional mode.
 
 The 8-lane level
 ----------------

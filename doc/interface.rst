@@ -26,7 +26,8 @@ Clocks and resets
      - 1.05 GHz. Row ports, scheduler, pipeline, output stream, row counters.
    * - ``hclk``
      - in
-     - 400 MHz, asynchronous to ``core_clk``. AHB-Lite registers and ``irq``.
+     - Any frequency from 262.5 to 400 MHz, with ``core_clk`` at 1.05 GHz,
+       asynchronous to it. AHB-Lite registers and ``irq``.
    * - ``core_rst_n``
      - in
      - Active low, asserted asynchronously, released through a two-flop
@@ -48,15 +49,19 @@ A reset of one domain alone does the following.
 
 ``core_rst_n`` alone
   Every row port drops ``row<n>_ready`` at the first ``core_clk`` edge after
-  the reset is asserted and keeps it low until two ``core_clk`` cycles after
-  the synchronized release. ``m_axis_tvalid`` is low over the same time. The
-  scheduler, pipeline, line-store state, counters and ``ref_progress<n>``
-  return to zero; a picture in progress is abandoned. The row cores must
-  restart the picture from its first transfer after a new ``START``. In the
-  ``hclk`` domain, a start request not yet
-  taken is dropped (``STATUS.armed`` clears), ``STATUS.busy``, ``PIC_COUNT``
-  and the ``FILTERED`` registers read 0, and the other register contents are
-  kept.
+  the reset is asserted. ``row<n>_ready`` is low through the fourth
+  ``core_clk`` edge after ``core_rst_n`` rises, so the first beat can move at
+  the fifth. ``m_axis_tvalid`` is low over the same time. The scheduler,
+  pipeline, line-store state, counters and ``ref_progress<n>`` return to
+  zero, and a picture in progress is abandoned. The row cores must restart
+  the picture from its first transfer after a new ``START``. In the ``hclk``
+  domain, a start request armed before ``core_rst_n`` falls is dropped
+  (``STATUS.armed`` clears), and so can be one whose write completes up to
+  one ``core_clk`` cycle and two ``hclk`` cycles after the fall. A ``START``
+  written later stays armed and starts its picture once the core domain is
+  out of reset. ``STATUS.busy``, ``PIC_COUNT`` and the ``FILTERED`` registers
+  read 0. ``INT_STATUS`` and the other register contents are kept, and the
+  core domain takes ``CTRL.enable`` back without a write.
 
 ``hresetn`` alone
   All registers return to their reset values and ``irq`` is low. An AHB
@@ -382,8 +387,8 @@ edge-offset neighbour lies outside the picture or in a neighbour CTU that the
 bottom block row of CTU row r-1, ``sao_avail_above``).
 
 A header whose ``ctu_x`` and ``ctu_y`` are not the transfer that the port
-expects next sets ``INT_STATUS.header_error``; the transfer is then processed
-as the expected one.
+expects next sets ``INT_STATUS.header_error`` within ten ``hclk`` cycles after
+the port takes it. The transfer is then processed as the expected one.
 
 Output stream
 -------------
@@ -466,8 +471,12 @@ Scheduling rules seen at the ports
   beat has been accepted on the stream (or row r-1 has finished its row),
   where ``lag`` is the ``LAG`` register. Transfer 0 of row r needs
   row r-1's slot ``lag`` in the same way. Row 0 has no such condition.
-* Among eligible transfers the oldest CTU row wins. The draining port keeps
-  its grant for its next transfer when that is eligible.
+* The draining port keeps its grant, ahead of any older row, for the next
+  transfer of its CTU row when that transfer is eligible and its header has
+  reached the port by the edge at which the last block leaves it. While the
+  pipeline takes a beat every cycle, that is the edge after the last block's
+  handshake. While the pipeline stalls, that edge can come some cycles
+  later. Otherwise the oldest eligible row wins.
 * A new picture starts only after every slot of the previous one has output
   its last beat and a start request is armed.
 
@@ -536,20 +545,29 @@ nothing.
      - CTRL
      - RW
      - 0x0
-     - [0] ``enable``: the scheduler grants transfers only while set.
+     - [0] ``enable``: the scheduler grants transfers only while set. A
+       write reaches the scheduler within eight ``hclk`` cycles while the
+       core domain is out of reset, so clearing the bit stops new grants
+       within that time. A transfer that is granted, or whose header the
+       draining port has already taken to follow on, still drains.
    * - 0x008
      - START
      - WO
      - 
      - Writing 1 to [0] arms one picture with a copy of the picture
-       configuration taken at the write. A write while a start is armed is
-       dropped and sets ``INT_STATUS.start_overrun``. Writing 0 does nothing.
+       configuration taken at the write, also while the core domain is in
+       reset. The picture starts once the core domain is out of reset. A
+       write while a start is armed is dropped and sets
+       ``INT_STATUS.start_overrun``. Writing 0 does nothing.
    * - 0x00C
      - SOFT_RESET
      - WO
      - 
      - Writing 1 to [0] resets the core domain as ``core_rst_n`` does, for 16
-       ``core_clk`` cycles.
+       ``core_clk`` cycles. ``row<n>_ready`` and ``m_axis_tvalid`` fall at
+       the fourth or fifth ``core_clk`` edge after the write completes, and
+       ``row<n>_ready`` rises again 17 ``core_clk`` cycles after it fell. A start request
+       armed before the write is dropped.
    * - 0x010
      - PIC_WIDTH
      - RW
@@ -613,14 +631,35 @@ Configuration during a picture
   picture uses the copy taken at the START write that armed it.
 
 START and the picture barrier
-  The core domain takes the armed request when no picture is running, and
-  ``STATUS.armed`` clears within eight ``hclk`` cycles after that. A START
-  is taken whether or not ``CTRL.enable`` is set; the picture then waits for
-  the enable. ``STATUS.busy`` rises within eight ``hclk`` cycles of the
-  picture's start and falls within eight ``hclk`` cycles after its last beat,
-  unless the next picture is already armed, in which case it may stay high.
-  ``INT_STATUS.picture_done`` sets once for every picture whose last beat is
-  accepted, and ``PIC_COUNT`` counts it.
+  The core domain takes the armed request when no picture is running. When
+  it is idle and out of reset, it takes a START within eight ``hclk`` cycles
+  of the write. ``STATUS.armed`` clears within nine ``hclk`` cycles after the
+  take. A START is taken whether or not ``CTRL.enable`` is set, and the
+  picture then waits for the enable. ``STATUS.busy`` rises within nine
+  ``hclk`` cycles of the picture's start and falls within nine ``hclk``
+  cycles after its last beat, unless the next picture is already armed, in
+  which case it may stay high. ``INT_STATUS.picture_done`` sets within nine
+  ``hclk`` cycles after the picture's last beat is accepted, once for every
+  picture, and ``PIC_COUNT`` counts it.
+
+START and a core reset
+  A core reset drops only a start request armed before it, that is, before
+  the SOFT_RESET write or before the ``hclk`` side has seen ``core_rst_n``
+  fall (see Clocks and resets). A START written during the reset stays armed,
+  ``STATUS.armed`` reads 1, and the request is sent once the ``hclk`` side
+  sees the core domain out of reset. Software may therefore write START right
+  after a SOFT_RESET write or after ``core_rst_n`` rises, with no wait.
+
+Events and a core reset
+  A core reset keeps ``INT_STATUS``, and a ``picture_done`` or
+  ``header_error`` event that the core domain raised before the reset still
+  reaches it, because only ``hresetn`` clears their path. Only ``hresetn``
+  therefore has a window in which core events are lost. A beat taken just
+  before a core reset belongs to the picture that the reset abandons. A last
+  beat that moves at the edge at which the reset brings the outputs low sets
+  no ``picture_done``, and a header taken at one of the last three
+  ``core_clk`` edges before the core domain enters reset sets no
+  ``header_error``.
 
 Access right after ``hresetn``
   The synchronizer holds the reset until the second ``hclk`` edge after

@@ -100,10 +100,15 @@ done). Both restart at each new picture row.
   R2 in the design review).
 * Among eligible transfers the oldest picture row wins. Two transfers of one
   row are never eligible together, so no tie remains.
-* The draining row keeps its grant into its next transfer when that one is
-  eligible, with no gap. Otherwise the pick is made at least 8 cycles before
-  the slot's last input beat, so the chosen header is already in its port
-  register and a row change costs at most one cycle.
+* The draining port keeps its grant, ahead of any older row and with no gap,
+  for the next transfer of its row when that transfer is eligible and its
+  header has reached the port by the edge at which the last block leaves the
+  port. While the pipeline stalls, that edge can come some cycles after the
+  last block's handshake. Otherwise the port gives its turn back, and the
+  pick, which is reloaded every cycle, is granted once the last beat of the
+  draining transfer has reached the pipeline. A row change then leaves up to
+  seven idle cycles at the pipeline input (Control units, section Open
+  points).
 * A new picture starts only when the last slot of the previous one has output
   its last beat and a START is armed. The new picture's configuration is
   applied at that point. This keeps row 0 of the new picture from overwriting
@@ -399,16 +404,17 @@ places.
    * - slots, from the windows
      - 258.4
      - 256.5
-   * - row changes, at most one cycle a slot
-     - 1.0
-     - 1.0
+   * - row changes, measured with a row change at every slot (5.15 cycles
+       a slot at 16 lanes, make bench-row-change)
+     - 5.2
+     - 5.2
    * - pipeline fill and drain at the picture barrier (estimate, 50 cycles a
        picture)
      - 0.1
      - 0.1
    * - total
-     - 259.5
-     - 257.6
+     - 263.7
+     - 261.8
 
 The 1080-line picture is cheaper because its last CTU row is 56 lines high.
 The 1088-line picture, whose 17 rows are all full, is the worst case at this
@@ -416,11 +422,22 @@ width and leaves 0.5 cycle a CTU. A wider picture spreads the row-end cost
 over more CTUs (4096x2176 gives 257.7 before row changes).
 
 ``ctu_cycles`` is measured over whole pictures, so row changes and the picture
-barrier are in it. Note that a testbench whose row cores always hold their
-next transfer changes rows about once a CTU row, not once a slot, so its
-figure does not contain the worst row-change cost. The one-cycle row change
-needs a run whose row cores release their transfers late enough that the pick
-changes rows at each slot. That run is not written yet.
+barrier are in it. Its row cores always hold their next transfer and change
+rows about once a CTU row, so its 258.65 contains little of the row-change
+cost. The run of ``make bench-row-change`` releases every next header 16 steps
+after the last block beat. The draining port then never keeps its grant, and
+the pick changes rows at every slot. Over the 298 slots of 1920x1080 between
+the last beats of slots (4, 0) and (12, 29) it measures 262.74 cycles a slot at
+16 lanes, where the slots' beats and blocks take 257.59. Each row change leaves
+4 to 6 cycles idle, 5.15 on average, and the requirement is missed by 2.74
+cycles a CTU. The scheduler grants a new port only once the owner has released
+its turn and the chains are empty (``bus_free``), and the pick and grant
+registers and the collector stations then add their cycles before the header
+reaches the pipeline. At 8 and 4 lanes the same run gives 515.96 and 1,030.36
+cycles (257.98 and 257.59 at 16 lanes), within 520 and 1,040, because the row
+change falls within the longer steps. The miss at 16 lanes is listed in
+signoff/pending as ``ilf_row_change_ctu_cycles``. Meeting 260 there needs a
+pick and grant that overlap the draining transfer.
 
 The requirement is stated for 64x64 CTUs. Smaller CTUs carry more headers and
 row ends for the same area, about 261 cycles per 64x64 luma samples at S = 32
@@ -478,11 +495,12 @@ Clocks and modes
      - 400 MHz (2.5 ns)
      - AHB-Lite registers, ``irq``
 
-The two clocks are asynchronous. Configuration, START and SOFT_RESET cross to
-the core through ``handshake_cdc``, and status and the eight counts cross back
-the same way, so a read always sees one consistent value. Single flags cross
-through ``sync_2ff``. The crossings are bounded by a maximum delay in the
-constraints, never cut by a false path.
+The two clocks are asynchronous. CTRL, START with its configuration copy and
+SOFT_RESET cross to the core through ``handshake_cdc``, and status and the
+eight counts cross back the same way, so a read always sees one consistent
+value. The reset state of each domain crosses through ``sync_2ff``. The
+crossings are bounded by a maximum delay in the constraints, never cut by a
+false path.
 
 .. list-table::
    :header-rows: 1
@@ -523,8 +541,10 @@ that is still running and is discarded by the reset. What a reset of one
 domain alone does at the ports is given in the interface notes.
 
 Each domain learns that the other is in reset through three flops and then
-clears its half of each handshake. The minimum reset length follows from
-these depths.
+clears its half of each handshake from ``hclk`` to the core. The status
+handshake is cleared by ``hresetn`` alone, on the core side through two flops,
+so that events taken before a core reset still reach ``INT_STATUS``. The
+minimum reset length follows from these depths.
 
 .. list-table::
    :header-rows: 1
