@@ -367,7 +367,10 @@ in ``ahb_regs``.
 
 The held word and valid bit of a handshake are read in the destination only
 when the synchronized request has changed, and they do not change until the
-acknowledge returns. The soft reset request therefore reaches the core
+acknowledge returns, except at a reset of the source. There the valid bit
+falls while the destination may still take it, for two or three of its edges
+until it sees the reset, and either value it takes is a legal outcome: the
+last word arrives or is dropped with the reset. The soft reset request therefore reaches the core
 domain only through ``u_soft_reset_cdc``, and the 16-cycle count and the
 core reset register that follow it are core-domain flops. No other register
 takes an input from a register of the other clock, and the crossing list of

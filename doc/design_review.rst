@@ -388,3 +388,58 @@ against the budgets. It found five faults, all taken into the plan.
      - The change stage takes 1 minute 27 seconds and reroutes 64 nets;
        ``frozen`` passes on the base layers and on M8, M9, V7 and V8
        (runs/eco1_r01.rst). make check's time is in the README
+
+Review of the register unit's reset and crossing mend
+------------------------------------------------------
+
+The mend of the register unit (a START accepted around a core reset arms its
+picture, events cross a core reset, CTRL crosses by handshake) was reviewed
+once, against the RTL and the changed sections of the plan, interface and
+control notes, by working reset sequences of each domain cycle by cycle and
+in a random stress bench whose synchronizers resolve one edge late. Four
+findings, all taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A SOFT_RESET that its handshake cannot take (as the first access after
+       ``hresetn`` alone, or in the last ``hclk`` cycle in which the pin reset
+       is still seen) left the wait for its reset set for ever, so every later
+       START read armed and was never sent.
+     - high
+     - A SOFT_RESET that the handshake cannot take waits and is sent once it
+       can; one written before a pin reset is first seen goes with that
+       reset. The wait for the soft reset is set only when it is sent.
+     - The bench's SOFT_RESET cases after ``hresetn`` and at the end of a
+       pin reset (doc/testbench.rst, START near a core reset), failing on
+       the RTL before this fix
+   * - C2
+     - With ``test_mode`` high a SOFT_RESET, which then resets nothing, left
+       START waiting for ever.
+     - low
+     - No wait is set in scan test.
+     - Reading of the RTL; the interface states that SOFT_RESET has no
+       effect in scan test
+   * - C3
+     - At ``hresetn`` the held valid bit of ``u_ctrl_cdc`` (and of every
+       ``hclk``-to-core handshake) falls while the core may still sample it,
+       for two or three core edges.
+     - low
+     - None in the RTL: either value taken is a legal outcome, the last word
+       arriving or being dropped with the reset. The control notes say so.
+     - The unit bench of the register block, 1,536 trials of ``hresetn``
+       alone with late-resolving synchronizers
+   * - C4
+     - The interface gave the window in which a START after ``core_rst_n``
+       falls is still dropped as one core cycle and two ``hclk`` cycles; with
+       a synchronizer resolving late it is three.
+     - low
+     - The interface states three ``hclk`` cycles.
+     - The reviewer's stress bench (drops up to 12.23 ns after the fall at
+       262.5 MHz, against a bound of 12.38 ns)

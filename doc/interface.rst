@@ -57,7 +57,7 @@ A reset of one domain alone does the following.
   the picture from its first transfer after a new ``START``. In the ``hclk``
   domain, a start request armed before ``core_rst_n`` falls is dropped
   (``STATUS.armed`` clears), and so can be one whose write completes up to
-  one ``core_clk`` cycle and two ``hclk`` cycles after the fall. A ``START``
+  one ``core_clk`` cycle and three ``hclk`` cycles after the fall. A ``START``
   written later stays armed and starts its picture once the core domain is
   out of reset. ``STATUS.busy``, ``PIC_COUNT`` and the ``FILTERED`` registers
   read 0. ``INT_STATUS`` and the other register contents are kept, and the
@@ -567,7 +567,11 @@ nothing.
        ``core_clk`` cycles. ``row<n>_ready`` and ``m_axis_tvalid`` fall at
        the fourth or fifth ``core_clk`` edge after the write completes, and
        ``row<n>_ready`` rises again 17 ``core_clk`` cycles after it fell. A start request
-       armed before the write is dropped.
+       armed before the write is dropped. A write in the first cycles after
+       ``hresetn`` or during a core reset waits and takes effect once the
+       ``hclk`` side sees the core domain out of reset, unless the ``hclk``
+       side first sees ``core_rst_n`` fall, which then stands for it. In scan
+       test (``test_mode`` = 1) the write has no effect.
    * - 0x010
      - PIC_WIDTH
      - RW

@@ -1,1 +1,1 @@
-7216d7d111ac993ba08ff2b9fa42857617fa6d99ae8b2d415ae9cb66c25557a9  build/ilf/final.def
+fecb68683d5bfabdaeb4fffaa4a8673a594cfd3f6f63648849744cd5627d342d  build/ilf/final.def

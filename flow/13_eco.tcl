@@ -33,11 +33,10 @@ global_route -start_incremental
 
 # SRAM CLOCK TRUNKS
 # Repair leaves clock nets alone, yet a trunk that feeds the clock buffers of a column of
-# SRAMs can end over the 320 ps slew limit once extracted (331 ps at SS on 29 SRAMs). A
-# stronger buffer left 324 ps, a buffer level below the trunk took hold at every SRAM input
-# of the column, and a trunk moved to its loads left the wire before it unbuffered. Such a
-# trunk therefore gets a copy beside it, on the same input, which takes the loads of one
-# half of the column, so the tree keeps its depth.
+# SRAMs can end over the 320 ps slew limit once extracted. A stronger buffer does not reach
+# the far end of the column, and another buffer level or a moved trunk would shift the SRAM
+# clocks against their registers. Such a trunk gets a copy beside it, on the same input,
+# which takes the loads of one half of the column, so the tree keeps its depth.
 set trunk_slew_limit [expr {320.0 * (1.0 - $eco_slew_margin / 100.0)}]
 foreach trunk [get_cells -quiet sram_clock_trunk*] {
     set trunk_name [get_full_name $trunk]

@@ -18,7 +18,7 @@ set eco_registers {
 
 # Inputs of the new logic: {port tap-kind argument}. The base's registers give QN only, and
 # the synchronized hresetn reaches the register unit inverted, through the buffer tree of the
-# inverter _114496_ behind the synchronizer's output gate. Names of the synthesized netlist
+# inverter _118426_ behind the synchronizer's output gate. Names of the synthesized netlist
 # hold, because the base is pinned by its checksum.
 set eco_inputs {
     word_n[0]    qn             {u_ahb_regs.word_q\[0\]$*}
@@ -30,7 +30,7 @@ set eco_inputs {
     write_n      qn             {u_ahb_regs.write_q$*}
     phase_n[0]   qn             {u_ahb_regs.phase_q\[0\]$*}
     phase_n[1]   qn             {u_ahb_regs.phase_q\[1\]$*}
-    reset        copy_of        {_114496_/Y}
+    reset        copy_of        {_118426_/Y}
     hwdata_bit   port           {hwdata[3]}
     status_n     spare_qn       status
     enable_n     spare_qn       enable

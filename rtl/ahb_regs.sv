@@ -196,6 +196,7 @@ module ahb_regs (
   logic        armed_q;
   logic        start_sent_q;
   logic        pin_reset_seen_q;
+  logic        soft_reset_pending_q;
   logic        soft_reset_waiting_q;
   logic        ctrl_pending_q;
   logic [START_WIDTH-1:0] start_copy_q;
@@ -210,6 +211,9 @@ module ahb_regs (
   logic        start_ready;
   logic        start_send;
   logic        start_drop;
+  logic        soft_reset_ready;
+  logic        soft_reset_send;
+  logic        pin_reset_start;
   logic        start_hold;
   logic        armed_live;
   logic        start_acknowledged;
@@ -280,13 +284,25 @@ module ahb_regs (
   // stays armed and is sent once the core domain is seen out of reset.
   // Sending also waits from a SOFT_RESET write until its reset is seen, so
   // that a started event of an older request cannot clear a newer one.
+  // A SOFT_RESET waits while its handshake is busy or cleared, as it is for
+  // two cycles after hresetn, and one written before a pin reset is seen
+  // goes with that reset. Scan test takes no soft reset, so none is awaited.
+  assign pin_reset_start = core_pin_reset_seen && !pin_reset_seen_q;
+  assign soft_reset_send = (soft_reset_write || soft_reset_pending_q) && soft_reset_ready;
+
   always_ff @(posedge hclk) begin
     if (!hreset_n) begin
       pin_reset_seen_q <= 1'b1;
+      soft_reset_pending_q <= 1'b0;
       soft_reset_waiting_q <= 1'b0;
     end else begin
       pin_reset_seen_q <= core_pin_reset_seen;
-      if (soft_reset_write) begin
+      if (soft_reset_send || pin_reset_start) begin
+        soft_reset_pending_q <= 1'b0;
+      end else if (soft_reset_write) begin
+        soft_reset_pending_q <= 1'b1;
+      end
+      if (soft_reset_send && !test_mode) begin
         soft_reset_waiting_q <= 1'b1;
       end else if (core_reset_seen) begin
         soft_reset_waiting_q <= 1'b0;
@@ -294,8 +310,8 @@ module ahb_regs (
     end
   end
 
-  assign start_drop = soft_reset_write || (core_pin_reset_seen && !pin_reset_seen_q);
-  assign start_hold = core_reset_seen || soft_reset_waiting_q;
+  assign start_drop = soft_reset_write || pin_reset_start;
+  assign start_hold = core_reset_seen || soft_reset_pending_q || soft_reset_waiting_q;
   assign armed_live = armed_q && !start_drop;
   assign start_acknowledged = started_event && start_sent_q;
 
@@ -411,9 +427,9 @@ module ahb_regs (
     .src_clk       (hclk),
     .src_rst_n     (hreset_n),
     .src_peer_reset(core_pin_reset_seen),
-    .src_send      (soft_reset_write),
+    .src_send      (soft_reset_send),
     .src_data      (1'b1),
-    .src_ready     (),
+    .src_ready     (soft_reset_ready),
     .dst_clk       (core_clk),
     .dst_rst_n     (core_pin_reset_n),
     .dst_peer_reset(hclk_reset_seen),
