@@ -2080,6 +2080,83 @@ module ilf_tb;
     read_expect(ADDR_STATUS, 32'd0, "START in the cycle in which core_rst_n fell");
     expect_no_grant(300, "START in the cycle in which core_rst_n fell");
 
+    // SOFT_RESET FIRST AFTER HRESETN
+    // hresetn alone is pulsed, and the first transfer taken after it is a SOFT_RESET whose address phase ends at the
+    // third hclk edge after the release, while the hclk side still sees the core as in reset. The configuration,
+    // which hresetn cleared, and the START follow back to back. The window check must see the ports close.
+    @(negedge core_clk);
+    core_flush = 1'b1;
+    soft_window = 1'b1;
+    settle(1'b0, 1'b1);
+    assert_hclk_reset();
+    #(7.0 * hclk_period);
+    settle(1'b0, 1'b1);
+    release_hclk_reset();
+    op_count = 0;
+    op_add(1'b1, HTRANS_NONSEQ, 1'b0, ADDR_ID, 3'd2, 32'd0);
+    op_add(1'b1, HTRANS_NONSEQ, 1'b0, ADDR_ID, 3'd2, 32'd0);
+    op_taken[0] = 1'b0;
+    op_taken[1] = 1'b0;
+    op_add(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_SOFT_RESET, 3'd2, 32'd1);
+    op_add(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_CTRL, 3'd2, 32'd1);
+    op_add(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_PIC_WIDTH, 3'd2, geometry.width);
+    op_add(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_PIC_HEIGHT, 3'd2, geometry.height);
+    op_add(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_CTU_SIZE, 3'd2, geometry.ctu_log2);
+    op_add(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_LAG, 3'd2, geometry.lag);
+    op_add(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_START, 3'd2, 32'd1);
+    op_add(1'b1, HTRANS_NONSEQ, 1'b0, ADDR_STATUS, 3'd2, 32'd0);
+    op_check[op_count - 1] = 1'b0;
+    ahb_run();
+    status = op_rdata[op_count - 1];
+    hclk_cycles(60);
+    end_soft_window();
+    starts = 1;
+    last_start_time = $realtime;
+    expect_start_kept(status, "START behind a SOFT_RESET taken first after hresetn");
+
+    // SOFT_RESET AS CORE_RST_N ENDS
+    // The data phase of the SOFT_RESET ends at hclk edge 1 to 8 after core_rst_n rises, which takes in the last
+    // cycles in which the hclk side still sees the pin reset. The START follows four cycles behind it. The soft reset
+    // window opens five core_clk edges after the rise, so that the ports' release after the pin is judged first.
+    for (int edge_after = 1; edge_after <= 8; edge_after++) begin
+      @(negedge core_clk);
+      core_flush = 1'b1;
+      settle(1'b1, 1'b1);
+      assert_core_reset();
+      #(minimum_reset());
+      @(posedge hclk);
+      rise = $realtime + 1.5 * hclk_period;
+      while (!clear_of_edges(rise, 1'b1, 1'b1))
+        rise += 0.05;
+      op_count = 0;
+      repeat (edge_after - 1)
+        op_add(1'b1, HTRANS_IDLE, 1'b0, ADDR_ID, 3'd2, 32'd0);
+      op_add(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_SOFT_RESET, 3'd2, 32'd1);
+      repeat (3)
+        op_add(1'b1, HTRANS_IDLE, 1'b0, ADDR_ID, 3'd2, 32'd0);
+      op_add(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_START, 3'd2, 32'd1);
+      op_add(1'b1, HTRANS_NONSEQ, 1'b0, ADDR_STATUS, 3'd2, 32'd0);
+      op_check[op_count - 1] = 1'b0;
+      fork
+        begin
+          #(rise - $realtime);
+          core_rst_n = 1'b1;
+          repeat (5)
+            @(posedge core_clk);
+          @(negedge core_clk);
+          soft_window = 1'b1;
+        end
+        ahb_run();
+      join
+      status = op_rdata[op_count - 1];
+      hclk_cycles(60);
+      end_soft_window();
+      starts = 1;
+      last_start_time = $realtime;
+      expect_start_kept(status, $sformatf("START behind a SOFT_RESET completed at hclk edge %0d after core_rst_n rose",
+                                          edge_after));
+    end
+
     run_pictures(1, 1'b1);
     final_checks();
   endtask
@@ -2257,7 +2334,7 @@ module ilf_tb;
       "core_reset": repeat_count = 2;
       "hreset":     repeat_count = 2;
       "reset_min":  repeat_count = 5;
-      "start_near_reset": repeat_count = 40;
+      "start_near_reset": repeat_count = 49;
       "event_near_reset": repeat_count = 20;
       default: ;
     endcase

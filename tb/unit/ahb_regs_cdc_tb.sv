@@ -63,6 +63,7 @@ module ahb_regs_cdc_tb;
   logic hclk = 1'b0;
   logic core_rst_n = 1'b0;
   logic hresetn = 1'b0;
+  logic test_mode = 1'b0;
 
   always #(CORE_PERIOD / 2.0) core_clk = !core_clk;
 
@@ -77,14 +78,14 @@ module ahb_regs_cdc_tb;
   reset_sync u_core_reset_sync (
     .clk        (core_clk),
     .async_rst_n(core_rst_n),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .rst_n      (core_pin_reset_n)
   );
 
   reset_sync u_hclk_reset_sync (
     .clk        (hclk),
     .async_rst_n(hresetn),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .rst_n      (hreset_n)
   );
 
@@ -126,7 +127,7 @@ module ahb_regs_cdc_tb;
     .irq                  (irq),
     .core_clk             (core_clk),
     .core_pin_reset_n     (core_pin_reset_n),
-    .test_mode            (1'b0),
+    .test_mode            (test_mode),
     .core_reset_n         (core_reset_n),
     .core_reset_next_n    (core_reset_next_n),
     .enable               (enable),
@@ -200,11 +201,11 @@ module ahb_regs_cdc_tb;
 
   // AHB
   // The bus moves a third of a cycle after the edge, so that no edge meets a change.
-  task automatic ctrl_write(logic [31:0] data);
+  task automatic register_write(logic [11:0] address, logic [31:0] data, string name);
     @(posedge hclk);
     #0.3;
     hsel = 1'b1;
-    haddr = 12'h004;
+    haddr = address;
     htrans = 2'b10;
     hwrite = 1'b1;
     @(posedge hclk);
@@ -214,7 +215,11 @@ module ahb_regs_cdc_tb;
     hwrite = 1'b0;
     hwdata = data;
     if (!hreadyout || hresp)
-      fail($sformatf("CTRL write got hreadyout %b hresp %b", hreadyout, hresp));
+      fail($sformatf("%s write got hreadyout %b hresp %b", name, hreadyout, hresp));
+  endtask
+
+  task automatic ctrl_write(logic [31:0] data);
+    register_write(12'h004, data, "CTRL");
   endtask
 
   // ENABLE CHECK
@@ -320,6 +325,22 @@ module ahb_regs_cdc_tb;
         trial(clock, index % FALL_STEPS, $sformatf("hclk %0.4f ns, fall step %0d, random draw %0d", hclk_period,
                                                    index % FALL_STEPS, index));
     end
+
+    // SOFT_RESET IN SCAN TEST
+    // The soft reset does not reach the core domain while test_mode is high, so a START behind it must not wait for
+    // that reset. No core takes the request here, so start_pending stays high once it has arrived.
+    test_mode = 1'b1;
+    hclk_cycles(4);
+    register_write(12'h00C, 32'd1, "SOFT_RESET");
+    register_write(12'h008, 32'd1, "START");
+    repeat (60)
+      if (!start_pending)
+        @(posedge hclk);
+    if (!start_pending)
+      fail("test_mode high: a START behind a SOFT_RESET did not reach the core domain within 60 hclk cycles");
+    else
+      $display("test_mode high: START behind SOFT_RESET reached the core domain");
+    test_mode = 1'b0;
 
     // COVERAGE AND VERDICT
     for (int index = 0; index < bits; index++)
