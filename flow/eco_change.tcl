@@ -62,11 +62,11 @@ proc through_buffers {net} {
     }
 }
 
-# Of a net and the nets that buffers, hold cells and inverter pairs drive from it, the one
-# whose driver is nearest the centre
-proc nearest_copy {net} {
+# Of a net and the nets that buffers, hold cells and inverters drive from it, the one of the
+# wanted polarity (0 the net's own, 1 its inverse) whose driver is nearest the centre
+proc nearest_copy {net {polarity 0}} {
     global centre
-    set best $net
+    set best NULL
     set best_distance ""
     set queue [list $net 0]
     set seen {}
@@ -75,7 +75,7 @@ proc nearest_copy {net} {
         if {[dict exists $seen [$current getId]]} continue
         dict set seen [$current getId] 1
         set driver [driver_of $current]
-        if {!$inverted && $driver ne ""} {
+        if {$inverted == $polarity && $driver ne ""} {
             lassign [location $driver] x y
             set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
             if {$best_distance eq "" || $distance < $best_distance} {
@@ -112,6 +112,12 @@ proc tap_net {kind argument} {
             # of the net at the named output pin, the buffered copy nearest the centre
             lassign [split $argument /] inst_pattern pin
             set net [nearest_copy [[[instance $inst_pattern] findITerm $pin] getNet]]
+        }
+        inverse_of {
+            # of the net at the named output pin, the copy of its inverse nearest the centre,
+            # found through the inverters that repair puts into the net's tree
+            lassign [split $argument /] inst_pattern pin
+            set net [nearest_copy [[[instance $inst_pattern] findITerm $pin] getNet] 1]
         }
         spare_qn {
             set net [[[dict get $spare_flop $argument] findITerm QN] getNet]

@@ -17,9 +17,10 @@ set eco_registers {
 }
 
 # Inputs of the new logic: {port tap-kind argument}. The base's registers give QN only, and
-# the synchronized hresetn reaches the register unit inverted, through the buffer tree of the
-# inverter _118426_ behind the synchronizer's output gate. Names of the synthesized netlist
-# hold, because the base is pinned by its checksum.
+# the new logic takes the synchronized hresetn inverted, from the tree of the synchronizer's
+# output gate _118425_. Repair turns inverters of that tree into buffers and back, so the
+# tap follows the polarity through the tree rather than a named inverter. The gate's name is
+# the synthesized netlist's, which holds because the base is pinned by its checksum.
 set eco_inputs {
     word_n[0]    qn             {u_ahb_regs.word_q\[0\]$*}
     word_n[1]    qn             {u_ahb_regs.word_q\[1\]$*}
@@ -30,7 +31,7 @@ set eco_inputs {
     write_n      qn             {u_ahb_regs.write_q$*}
     phase_n[0]   qn             {u_ahb_regs.phase_q\[0\]$*}
     phase_n[1]   qn             {u_ahb_regs.phase_q\[1\]$*}
-    reset        copy_of        {_118426_/Y}
+    reset        inverse_of     {_118425_/Y}
     hwdata_bit   port           {hwdata[3]}
     status_n     spare_qn       status
     enable_n     spare_qn       enable
