@@ -8,9 +8,9 @@ Stations are plain registers that cut a bus into segments, and every segment
 must close in one ``core_clk`` cycle (952 ps). The handshake crossings between
 ``core_clk`` and ``hclk`` are the exception and carry no station. This note
 gives each bus with its stations and the reasons for them, then the measured
-segments. The figures come from the routed layout of run r09, the layout of
-release 1.0's netlist with the spare-cell clusters (Design plan, Spare cells),
-whose units the placer puts by the plan (Design plan, Logic placement).
+segments. The figures come from the routed layout of run r11, the layout of
+the present RTL with the spare-cell clusters (Design plan, Spare cells), whose
+units the placer puts by the plan (Design plan, Logic placement).
 
 Buses and stations
 ------------------
@@ -149,16 +149,15 @@ layout stages. It reads the stage named by ``BUS_PLAN_STAGE`` (``final`` if
 unset) from ``FLOW_BUILD``, extracts parasitics from the routed wires, and
 writes ``BUS_PLAN_OUT`` (``reports/bus_plan.rst`` of the build folder if
 unset). ``make bus-plan`` writes them into this folder in about half a minute.
-The tables below come from the final stage (after the ECO) of run r09.
+The tables below come from the final stage (after the ECO) of run r11.
 
-Results for run r09
+Results for run r11
 -------------------
 
-Every segment but one meets setup at the slow corner. ``m_axis_tready`` to
-the output buffer misses by 12 ps in these tables, while the report of the
-final layout stage, which times the slow and fast corners together, gives a
-worst ``core_clk`` setup slack of 17.2 ps for the whole block. The thinnest
-segments are those below.
+Every segment meets setup at the slow corner, and the report of the final
+layout stage, which times the slow and fast corners together, gives a worst
+``core_clk`` setup slack of 75.7 ps for the whole block. The thinnest segments
+are those below.
 
 .. list-table::
    :header-rows: 1
@@ -167,30 +166,30 @@ segments are those below.
      - Slack (ps)
      - Distance (um)
    * - ``m_axis_tready`` to the output buffer
-     - -12
-     - 34, one pin to 584 register inputs
-   * - line-store address station to the chroma banks
-     - 90
-     - 148
-   * - line-store address station to the luma banks
-     - 95
-     - 100
+     - 82
+     - 33, one pin to 584 register inputs
    * - counters to ``ref_progress`` pins
-     - 123
-     - 4
-   * - ``row7`` pins to port 7
-     - 132
-     - 13
+     - 96
+     - 16
+   * - line-store address station to the chroma banks
+     - 117
+     - 118
+   * - ``row6`` pins to port 6
+     - 117
+     - 30
    * - ``row5`` pins to port 5
-     - 134
-     - 15
+     - 119
+     - 13
+   * - slot done to the counters
+     - 137
+     - 19
 
 Run r06, without placement regions, had seven segments under 100 ps, the
 thinnest 79 ps, and r08 had two, the thinnest 77 ps
-(runs/r07_r08_placement_regions.rst gives both sets). r09 has three. The
-median places of the registers that carry each unit's name in the placed DEF
-of r09 (the die box is 284.6 x 237.1 um, the notch starts at x = 171.2 um
-below y = 118.8 um) are:
+(runs/r07_r08_placement_regions.rst gives both sets). r11 has two, the
+thinnest 82 ps. The median places of the registers that carry each unit's
+name in the placed DEF of r11 (the die box is 284.6 x 237.1 um, the notch
+starts at x = 171.2 um below y = 118.8 um) are:
 
 .. list-table::
    :header-rows: 1
@@ -200,43 +199,44 @@ below y = 118.8 um) are:
      - Median x, y (um)
    * - ``u_row_collect``
      - west and north edges
-     - 17, 224
+     - 18, 224
    * - ``u_scheduler``
      - northwest corner
-     - 118, 220
+     - 116, 218
    * - ``u_deblock_v``
      - northwest corner
-     - 33, 149
+     - 29, 148
    * - ``u_deblock_h``
      - near the inner corner
-     - 63, 111
+     - 66, 114
    * - ``u_sao``
      - towards the inner corner
-     - 120, 127
+     - 120, 126
    * - ``u_axis_out``
      - notch's north-facing edge
-     - 245, 124
+     - 242, 124
    * - ``u_row_counters``
      - upper arm's east edge
-     - 280, 190
+     - 279, 193
 
 * The ``hclk`` registers of ``u_ahb_regs`` stand at their pins. The AHB-Lite
-  segments run 18 um and 57 um, with 676 ps and 665 ps to spare. The
-  configuration crossing spans 261 um to the scheduler's side, within its
-  952 ps bound with 298 ps to spare. The core side of the status crossing
+  segments run 21 um and 57 um, with 593 ps and 697 ps to spare. The
+  configuration crossing spans 262 um to the scheduler's side, within its
+  952 ps bound with 349 ps to spare. The core side of the status crossing
   started with the row counters but the timing-driven placement moved it
-  towards the ``hclk`` side, so the counts travel 224 um to it in one core
-  cycle (197 ps to spare) and the crossing itself 37 um.
-* The output buffer lies along its pins. The stream pins are 27 um from it,
-  and ``m_axis_tready`` reaches the buffer, spread along 100 um, 12 ps late.
-  It had 78 ps to spare in r08 and 98 ps in r06, where the buffer was packed
-  at the inner corner.
-* The line-store address register and its station both stand at the inner
-  corner. The way from the sequencer (94 um) and the way to the banks (100 um
-  to the luma banks, 148 um to the chroma banks) are cut there, and the
-  longest segment is 148 um against 151 um in r06.
+  towards the ``hclk`` side, so the counts travel 230 um to it in one core
+  cycle (199 ps to spare) and the crossing itself 26 um.
+* The output buffer lies along its pins. The stream pins are 25 um from it,
+  and ``m_axis_tready`` reaches the buffer, spread along 80 um, with 82 ps to
+  spare. It had 78 ps to spare in r08 and 98 ps in r06, where the buffer was
+  packed at the inner corner.
+* The address bits of the line-store address register and of its station
+  stand within 50 um of the sequencer, and the bank-group bits of both near
+  the inner corner. The way from the sequencer is 50 um and the way from the
+  station to the banks 127 um to the luma banks and 118 um to the chroma
+  banks. The longest of these segments is 127 um, against 151 um in r06.
 * ``u_deblock_v`` has a region for its skid buffer only, in the northwest
-  corner where the chains meet (stations 3 and 4 are 10 um and 33 um from
+  corner where the chains meet (stations 3 and 4 are 10 um and 34 um from
   it). The rest of the unit lies south of the corner, between the west-leg
   ports and the left-context and strip-delay SRAMs.
 

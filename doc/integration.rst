@@ -11,7 +11,7 @@ writer.
 
 The contracts at the ports are fixed in Interface, and we cite its sections
 rather than repeat them. Figures name their run. Those of the layout and its
-hand-off views come from r09, release 1.0's netlist laid out with spare-cell
+hand-off views come from r11, the layout of the present RTL with spare-cell
 clusters (Design plan, Spare cells). Power, IR drop and shift timing come from
 the sign-off run on r08, the layout of release 1.0.
 
@@ -31,7 +31,7 @@ stand on five edges:
 - the row counters on the east edge of the upper arm,
 - AHB-Lite, ``irq``, scan, clocks and resets on the south edge of the west leg.
 
-Pin order gives the position of every pin of r09.
+Pin order gives the position of every pin of r11.
 
 This block is the 16-lane level. The 8-lane level ``ilf_l8`` has the same
 ports, pin edges and pin order on a smaller outline, at half the throughput,
@@ -124,7 +124,7 @@ clock pin earlier than the chip's own flops, so that the block's port
 registers and the chip's flops take the same edge. Timing at the ports gives
 the range that this lead must keep.
 
-.. list-table:: Clock figures of the Liberty models, 40 ps transition at the clock pin (r09)
+.. list-table:: Clock figures of the Liberty models, 40 ps transition at the clock pin (r11)
    :header-rows: 1
 
    * - Clock and corner
@@ -133,35 +133,35 @@ the range that this lead must keep.
      - Insertion delay, minimum (ps)
      - Insertion delay, maximum (ps)
    * - ``core_clk`` slow
-     - 926.2
-     - 153.3, 166.7
-     - 169.4
-     - 410.9
+     - 876.3
+     - 153.7, 133.4
+     - 235.2
+     - 397.8
    * - ``core_clk`` typical
-     - 712.0
-     - 128.5, 150.6
-     - 129.5
-     - 329.6
+     - 642.0
+     - 95.5, 112.7
+     - 179.0
+     - 312.4
    * - ``core_clk`` fast
-     - 673.5
-     - 122.9, 143.5
-     - 107.2
-     - 281.7
+     - 545.4
+     - 77.1, 101.8
+     - 148.6
+     - 263.1
    * - ``hclk`` slow
-     - 1362.2
-     - 111.1, 91.9
-     - 159.0
-     - 194.6
+     - 1382.3
+     - 111.3, 94.5
+     - 159.5
+     - 181.0
    * - ``hclk`` typical
-     - 919.8
-     - 70.9, 67.8
-     - 122.8
-     - 158.4
+     - 956.4
+     - 71.4, 69.6
+     - 125.2
+     - 145.2
    * - ``hclk`` fast
-     - 673.7
-     - 49.5, 52.7
-     - 100.8
-     - 135.9
+     - 717.6
+     - 50.0, 54.0
+     - 104.1
+     - 123.4
 
 Row cores
 ---------
@@ -404,8 +404,8 @@ uncertainty is 8 ps. In shift mode every budget is 1.0 ns at the 10 ns period.
 
 The resets have no budget. They are asynchronous at the pins, and inside the
 block each is bounded to one period of its own clock up to its synchronizer.
-The Liberty models still carry a setup arc on each reset pin (-5.2 ps on
-``core_rst_n`` and 30.1 ps on ``hresetn`` at slow, r09), which a chip that
+The Liberty models still carry a setup arc on each reset pin (-112.9 ps on
+``core_rst_n`` and -63.2 ps on ``hresetn`` at slow, r11), which a chip that
 releases its resets asynchronously need not meet.
 
 Liberty arcs
@@ -413,9 +413,8 @@ Liberty arcs
 
 The tables below give the Liberty figures of a few ports of each interface
 at 40 ps transition on the clock and data pins and 4 fF on outputs, the load
-of the constraints (every output allows at least 92.16 fF, except
-``m_axis_tdata[30]`` with 23.04 fF). They were read from the r09 models with
-``scripts/liberty_arcs.tcl``, which prints every arc
+of the constraints (every output allows at least 92.16 fF). They were read
+from the r11 models with ``scripts/liberty_arcs.tcl``, which prints every arc
 of the named ports at that operating point, for example::
 
     tclsh scripts/liberty_arcs.tcl build/ilf/handoff/ilf_slow.lib \
@@ -428,7 +427,7 @@ block, and an output its clock-to-output less that delay. The margin is the
 period less the budget, less that inside share, and the setup uncertainty is
 still to come out of it.
 
-.. list-table:: Setup and late clock-to-output at slow, insertion delay 410.9 ps on core_clk and 194.6 ps on hclk (r09)
+.. list-table:: Setup and late clock-to-output at slow, insertion delay 397.8 ps on core_clk and 181.0 ps on hclk (r11)
    :header-rows: 1
 
    * - Port
@@ -439,58 +438,58 @@ still to come out of it.
      - Margin (ps)
    * - ``row0_data[0]``
      - setup
-     - -126.5
-     - 284.4
+     - -115.3
+     - 282.5
      - 522
-     - 237.6
+     - 239.5
    * - ``row7_valid``
      - setup
-     - -111.3
-     - 299.6
+     - -81.8
+     - 316.0
      - 522
-     - 222.4
+     - 206.0
    * - ``row3_ready``
      - clock to output
-     - 564.8
-     - 153.9
+     - 595.2
+     - 197.4
      - 522
-     - 368.1
+     - 324.6
    * - ``m_axis_tdata[0]``
      - clock to output
-     - 577.0
-     - 166.1
+     - 592.8
+     - 195.0
      - 572
-     - 405.9
+     - 377.0
    * - ``m_axis_tvalid``
      - clock to output
-     - 541.3
-     - 130.4
+     - 565.2
+     - 167.4
      - 572
-     - 441.6
+     - 404.6
    * - ``m_axis_tready``
      - setup
-     - 142.3
-     - 553.2
+     - 76.0
+     - 473.8
      - 572
-     - 18.8
+     - 98.2
    * - ``ref_progress0[0]``
      - clock to output
-     - 573.7
-     - 162.8
+     - 515.0
+     - 117.2
      - 432
-     - 269.2
+     - 314.8
    * - ``haddr[0]``
      - setup
-     - 235.1
-     - 429.7
+     - 260.5
+     - 441.5
      - 1300
-     - 870.3
+     - 858.5
    * - ``hrdata[0]``
      - clock to output
-     - 632.4
-     - 437.8
+     - 591.0
+     - 410.0
      - 1300
-     - 862.2
+     - 890.0
 
 Hold is tightest at the fast corner. There an input's hold arc must stay
 under the lead, since the chip may launch from a flop on the same edge with no
@@ -498,7 +497,7 @@ delay, and an output's early clock-to-output must exceed it. The 8 ps hold
 uncertainty is still to come out of the margin. At slow every margin below is
 larger.
 
-.. list-table:: Hold and early clock-to-output at fast, insertion delay 281.7 ps on core_clk and 135.9 ps on hclk (r09)
+.. list-table:: Hold and early clock-to-output at fast, insertion delay 263.1 ps on core_clk and 123.4 ps on hclk (r11)
    :header-rows: 1
 
    * - Port
@@ -507,87 +506,82 @@ larger.
      - Margin (ps)
    * - ``row0_data[0]``
      - hold
-     - 174.1
-     - 107.6
+     - 163.6
+     - 99.5
    * - ``row7_valid``
      - hold
-     - 152.1
-     - 129.6
+     - 143.0
+     - 120.1
    * - ``row3_ready``
      - early clock to output
-     - 316.5
-     - 34.8
+     - 317.1
+     - 54.0
    * - ``m_axis_tdata[0]``
      - early clock to output
-     - 326.7
-     - 45.0
+     - 322.4
+     - 59.3
    * - ``m_axis_tvalid``
      - early clock to output
-     - 307.0
-     - 25.3
+     - 308.8
+     - 45.7
    * - ``m_axis_tready``
      - hold
-     - 153.3
-     - 128.4
+     - 175.1
+     - 88.0
    * - ``ref_progress0[0]``
      - early clock to output
-     - 320.2
-     - 38.5
+     - 299.9
+     - 36.8
    * - ``haddr[0]``
      - hold
-     - 33.7
-     - 102.2
+     - 26.5
+     - 96.9
    * - ``hrdata[0]``
      - early clock to output
-     - 211.7
-     - 75.8
+     - 209.2
+     - 85.8
 
 Lead of the chip's clock
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-A lead of the full maximum insertion delay is too much on ``core_clk`` at
-slow. There ``m_axis_tready`` keeps 18.8 ps in the setup table above, and the
-30 ps setup uncertainty turns that into a miss of 11.2 ps. Hold allows the
-full lead at every corner, at fast with 2.3 ps to spare (``ref_progress0[13]``)
-once the 8 ps uncertainty is taken out. The budgets count from the mean
-arrival at the port registers, which the models do not give. It lies earlier,
-since the layout's timing counts from it and passes. The chip's tree must
-therefore lead the block's clock pin by an amount within the range below,
-taken over every port arc of the r09 models at the operating point above. The
-least lead is the greatest hold arc plus 8 ps, and the greatest lead the least
-early clock-to-output less 8 ps. Setup at the rated periods allows a wider
-range at every corner but one, with the setup uncertainty taken out. On
-``core_clk`` at slow the setup arc of ``m_axis_tready`` limits the lead to
-399.7 ps.
+A lead of the full maximum insertion delay meets setup and hold at every
+port and corner on both clocks. Setup is tightest on ``m_axis_tready`` at
+slow, which keeps 98.2 ps in the setup table above and 68.2 ps once the 30 ps
+setup uncertainty is taken out. Hold is tightest on ``core_clk`` at fast, with
+10.5 ps to spare (``ref_progress6[13]``) once the 8 ps uncertainty is taken
+out. The budgets count from the mean arrival at the port registers, which the
+models do not give. It lies earlier, since the layout's timing counts from it
+and passes. The chip's tree must therefore lead the block's clock pin by an
+amount within the range below, taken over every port arc of the r11 models at
+the operating point above. The least lead is the greatest hold arc plus 8 ps,
+and the greatest lead the least early clock-to-output less 8 ps. Setup at the
+rated periods allows a wider range at every corner, with the setup
+uncertainty taken out.
 
-.. list-table:: Lead of the chip's tree over the block's clock pin that meets hold at every port (r09)
+.. list-table:: Lead of the chip's tree over the block's clock pin that meets hold at every port (r11)
    :header-rows: 1
 
    * - Clock and corner
      - Least lead (ps)
      - Greatest lead (ps)
    * - ``core_clk`` slow
-     - 305.0 (``scan_in[7]``)
-     - 468.6 (``ref_progress0[11]``)
+     - 306.4 (``scan_in[7]``)
+     - 450.0 (``ref_progress6[13]``)
    * - ``core_clk`` typical
-     - 227.4 (``scan_in[7]``)
-     - 352.6 (``ref_progress0[13]``)
+     - 228.7 (``scan_in[7]``)
+     - 337.1 (``ref_progress6[13]``)
    * - ``core_clk`` fast
-     - 187.9 (``scan_in[7]``)
-     - 284.0 (``ref_progress0[13]``)
+     - 189.8 (``scan_in[7]``)
+     - 273.6 (``ref_progress6[13]``)
    * - ``hclk`` slow
-     - 110.1 (``hwdata[11]``)
-     - 305.2 (``scan_out[15]``)
+     - 96.6 (``hwdata[1]``)
+     - 314.1 (``irq``)
    * - ``hclk`` typical
-     - 91.3 (``hwdata[11]``)
-     - 218.1 (``irq``)
+     - 85.3 (``hwdata[1]``)
+     - 224.8 (``irq``)
    * - ``hclk`` fast
-     - 80.7 (``hwdata[11]``)
-     - 166.6 (``irq``)
-
-The maximum insertion delay lies within the range at every corner on both
-clocks. On ``core_clk`` at slow only a lead from 305.0 ps to 399.7 ps also
-meets setup.
+     - 78.5 (``hwdata[1]``)
+     - 173.3 (``irq``)
 
 Power
 -----
@@ -634,7 +628,7 @@ to 14 are clocked by ``core_clk`` and chain 15 by ``hclk``. In shift,
 100 MHz in phase. In functional use both are low. ``test_mode`` also bypasses
 the reset synchronizers and forces every clock gate open.
 
-.. list-table:: Scan chains (r10)
+.. list-table:: Scan chains (r11)
    :header-rows: 1
 
    * - Chains
@@ -651,18 +645,18 @@ the reset synchronizers and forces every clock gate open.
      - as shifted in
    * - 15
      - ``hclk``
-     - 455
-     - inverted
+     - 456
+     - as shifted in
 
 Every scan flop inverts, so a chain of odd length returns the stream inverted.
-The 33,030 flops, 472 of them spare flops, take 2,172 shift cycles to load,
+The 33,031 flops, 472 of them spare flops, take 2,172 shift cycles to load,
 21.7 us at 100 MHz. ``scan_chains.txt`` in the hand-off lists every flop in
 its chain. The shift check of Own checks, section Scan shift, passed on the
-r10 final netlist.
+r11 final netlist.
 
 ``scan_en`` is static in functional use and must be held at 0 there. The
-Liberty models time it for functional clocks, with a setup arc of about
-3.1 ns on ``core_clk`` at slow (r10), the delay of its tree to the 33,030 scan
+Liberty models time it for functional clocks, with a setup arc of 2,855.6 ps
+on ``core_clk`` at slow (r11), the delay of its tree to the 33,031 scan
 enables. A functional timing of the chip would report it as a violation
 unless ``scan_en`` is held by case analysis. ``test_mode`` has no arcs in the
 models, which hold it at 0. Shift timing is not in the hand-off. The sign-off
@@ -671,10 +665,10 @@ run times shift mode at 10 ns with 1.0 ns budgets on the scan ports and on
 scan enable is timed for the edge after each change, the capture edge
 included. The tester must therefore change ``scan_en`` within 1.0 ns after a
 clock edge, and the next edge must follow a whole 10 ns period later.
-In the sign-off checks on r10 (``--only slack,electrical``) the worst setup
-slack of shift mode is +5.656 ns at SS, on the path from ``scan_en`` to the
-scan enable of ``u_row_counters.held_q[2]``, which the tree reaches 4.30 ns
-after the clock edge, the 1.0 ns budget included. Hold in shift mode is met
+In the sign-off checks on r11 (``--only slack,electrical``) the worst setup
+slack of shift mode is +5.716 ns at SS, on the path from ``scan_en`` to the
+scan enable of ``u_row_counters.ref_progress[90]``, which the tree reaches
+4.23 ns after the clock edge, the 1.0 ns budget included. Hold in shift mode is met
 at every corner, as in functional mode.
 
 The 8-lane level
@@ -736,9 +730,9 @@ those of l8-r01, its first layout, to the printed digit.
 
 The lead of the chip's clock over the block's clock pin is bounded as in
 section Lead of the chip's clock, over every port arc of the 8-lane models.
-Its shorter core-clock tree puts the maximum insertion delay inside the range
-at every corner, so at this level the chip's tree may lead by the full
-maximum insertion delay on both clocks.
+As at 16 lanes, the maximum insertion delay lies inside the range at every
+corner, so the chip's tree may lead by the full maximum insertion delay on
+both clocks.
 
 .. list-table:: Lead of the chip's tree over the block's clock pin that meets hold at every port (l8-r02)
    :header-rows: 1
@@ -770,16 +764,16 @@ Power, IR drop and the scan chains of the 8-lane layout are in its run record.
 The metal-only change ilf_eco1
 ------------------------------
 
-``ilf_eco1`` is r09 with one change of the register block, made on r09's spare
-cells in metal and via layers (runs/eco1_r01.rst). The chip team sees it at
-the registers and at ``irq`` alone:
+``ilf_eco1`` is r11 with one change of the register block, made on r11's spare
+cells in metal and via layers. Its layout is eco1-r03 (final DEF be3c7118).
+The chip team sees it at the registers and at ``irq`` alone:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - r09 (``ilf``)
-     - eco1-r01 (``ilf_eco1``)
+     - r11 (``ilf``)
+     - eco1-r03 (``ilf_eco1``)
    * - ID
      - 0x494C4601
      - 0x494C4602
@@ -796,12 +790,13 @@ the registers and at ``irq`` alone:
 Interface, section Register change of ilf_eco1, gives the rules. Software that
 enables only bits 2 to 0 sees no difference but the ID.
 
-Ports, pins, the outline, the LEF abstract and the base layers are r09's, and
-so are the clock trees: the change adds no cell and moves none, and its two
-registers are spare flops that the tree already balanced. The clock figures
-and the lead range above therefore hold for ``ilf_eco1`` as measured on r09.
+Ports, pins, the outline, the LEF abstract and the base layers are r11's, and
+so are the clock trees: the change adds no cell and moves none. Its logic
+takes 38 spare gates, and its two registers are ``hclk`` spare flops that the
+tree already balanced. The clock figures and the lead range above therefore
+hold for ``ilf_eco1`` as measured on r11.
 The outputs ``hrdata[0]``, ``hrdata[1]``, ``hrdata[3]`` now pass new gates ahead
 of their output buffers, and the hand-off models of ``ilf_eco1``
-(``build/ilf_eco1/handoff``) give their arcs. The change needs new masks for M2 to M7 and the cuts V1 to V6,
-whose shapes it changes on 64 nets. M8, M9, V7, V8 and the base layers keep
-r09's masks.
+(``build/ilf_eco1/handoff``) give their arcs. The change needs new masks for
+M2 to M7 and the cuts V1 to V6, whose shapes it changes on 65 nets. M8, M9,
+V7, V8 and the base layers keep r11's masks.

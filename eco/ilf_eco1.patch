@@ -20,7 +20,7 @@
    logic        armed_q;
    logic        start_sent_q;
    logic        pin_reset_seen_q;
-@@ -205,7 +205,7 @@
+@@ -206,7 +206,7 @@
  
    logic        start_write;
    logic        soft_reset_write;
@@ -29,7 +29,7 @@
    logic        overrun_event;
    logic        start_ready;
    logic        start_send;
-@@ -220,16 +220,18 @@
+@@ -224,16 +224,18 @@
    logic        started_event;
    logic        done_event;
    logic        header_event;
@@ -49,7 +49,7 @@
  
    always_ff @(posedge hclk) begin
      if (!hreset_n) begin
-@@ -239,14 +241,14 @@
+@@ -243,14 +245,14 @@
        height_q <= 13'h438;
        ctu_log2_q <= 3'd6;
        lag_q <= 2'd1;
@@ -66,7 +66,7 @@
        end
        if (checked_write && word_q == WORD_PIC_WIDTH) begin
          width_q <= hwdata[12:0];
-@@ -266,10 +268,10 @@
+@@ -270,10 +272,10 @@
    // A new event wins over a W1C write to the same bit.
    always_ff @(posedge hclk) begin
      if (!hreset_n) begin
@@ -79,7 +79,7 @@
        irq <= |(int_status_q & int_enable_q);
      end
    end
-@@ -372,8 +374,8 @@
+@@ -388,8 +390,8 @@
        WORD_CTU_SIZE:   read_value = {29'd0, ctu_log2_q};
        WORD_LAG:        read_value = {30'd0, lag_q};
        WORD_STATUS:     read_value = {30'd0, armed_q, busy_q};
