@@ -13,7 +13,7 @@ The contracts at the ports are fixed in Interface, and we cite its sections
 rather than repeat them. Figures name their run. Those of the layout and its
 hand-off views come from r11, the layout of the present RTL with spare-cell
 clusters (Design plan, Spare cells). Power, IR drop and shift timing come from
-the sign-off run on r08, the layout of release 1.0.
+the whole sign-off run on r11.
 
 Block and hand-off views
 ------------------------
@@ -93,8 +93,8 @@ derate, and their power is a stated figure. The following rest on those views
 and are estimates:
 
 - the paths through the SRAMs in the Liberty models,
-- the power of 257.07 mW on the sustained 1080p workload (r08), of which
-  192.8 mW are the SRAMs,
+- the power of 258.5 mW on the sustained 1080p workload (r11), about three
+  quarters of it in the SRAMs (192.8 mW of 257.1 on r08),
 - the static IR drop (see Power).
 
 No port arc passes through an SRAM. The core-clock ports are registered next
@@ -597,10 +597,10 @@ um, thin M5 straps at 10.8 um that pick up the rails, and the M1 and M2 rails.
 The chip must connect every strap. The IR drop below was computed with the
 supply held at each strap, so a grid that feeds only a few of them gives a
 larger drop. The abstract obstructs every layer over the L, so no chip wire
-may cross the block. The block draws about 367 mA at the 257.07 mW of the
-sustained 1080p workload (r08, estimate).
+may cross the block. The block draws about 369 mA at the 258.5 mW of the
+sustained 1080p workload (r11, estimate).
 
-.. list-table:: Static IR drop at TT, 0.7 V, on the sustained 1080p workload (r08, estimate)
+.. list-table:: Static IR drop at TT, 0.7 V, on the sustained 1080p workload (r11, estimate)
    :header-rows: 1
 
    * - Net
@@ -608,13 +608,13 @@ sustained 1080p workload (r08, estimate).
      - Limit
      - Left for the chip's grid
    * - VDD
-     - 1.53% (10.7 mV)
+     - 2.32% (16.2 mV)
      - 3% (21 mV)
-     - 1.47% (10.3 mV)
+     - 0.68% (4.8 mV)
    * - VSS
-     - 1.98% (13.9 mV)
+     - 1.79% (12.6 mV)
      - 3% (21 mV)
-     - 1.02% (7.1 mV)
+     - 1.21% (8.4 mV)
 
 Where the chip holds the same 3% from its supply to the cells, its grid may
 drop at most the last column up to the straps.

@@ -176,9 +176,60 @@ of the RTL and scripts it was made from.
      - 
      - 0 (router on the 64 changed nets)
      - r09's cells, 0 added, moved or resized; final DEF e4f04209
+   * - r10 register unit mend
+     - 874e1f0 (RTL), bffecf9 (trunk copy in the ECO stage)
+     - ECO, final DEF and GDS; ``--only slack,electrical``: electrical failed
+       on one SRAM clock trunk (0.3296 ns against 0.32) until the ECO stage
+       copied it, then 13 of 13
+     - +48.8 (sign-off; +35.3 flow)
+     - 0
+     - +9.4 (sign-off, FF)
+     - 0 gcells
+     - 0
+     - 126,213 cells; final DEF 846bc576; superseded by r11
+   * - r11 register unit mend with the soft-reset fix
+     - a9d6c8b
+     - ECO, final DEF and GDS; ``--only slack,electrical`` pass
+     - +78.5 (sign-off; +75.7 flow)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 0 gcells
+     - 0
+     - 88,127 cells after synthesis; final DEF fecb6868
+   * - r11 whole run
+     - a9d6c8b
+     - ``signoff run signoff/ilf.toml --record``, SIGNOFF PASS, 29 checks
+       passed, 2 hours 4 minutes
+     - +78.5 (sign-off)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 0 gcells
+     - 0
+     - the r11 layout; 21,024 um2 of cells, 258.5 mW
+   * - eco1-r03 access_error in metal on r11
+     - 4d69c81 (patched copy of the sources)
+     - change on r11's spares, final DEF; lock, design, bench, structure,
+       crossings, frozen and the equivalence proof pass (the first attempt,
+       with the reset tap on a named inverter, was NOT-EQUIVALENT);
+       ``--only slack,electrical`` pass
+     - +78.5 (sign-off)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 
+     - 0 (router on the 66 changed nets)
+     - r11's cells, 0 added, moved or resized; final DEF da67cb2a
+   * - l8-r04 register unit mend at 8 lanes
+     - a9d6c8b
+     - ECO, final DEF and GDS; ``--only slack,electrical`` pass
+     - +80.8 (sign-off; +78.2 flow)
+     - 0
+     - +7.4 (sign-off, FF)
+     - 0 gcells
+     - 0
+     - synthesized netlist 7fc6d73a, final DEF 558050d4
 
 r05 and r06 are described in r05_signoff.rst, and the whole run on r06 in
 r06_signoff.rst. r07 and r08 are in r07_r08_placement_regions.rst, the whole run on r08
 in r08_signoff.rst, and the release run in release_1_0.rst. l8-r01 and l8-r02 are in l8_r01_first_layout.rst, and the release run on
 l8-r02 in l8_r02_release.rst. r09 and its runs are in r09_spares.rst, and eco1-r01 in
-eco1_r01.rst.
+eco1_r01.rst. r10, r11, eco1-r03 and l8-r04 are in r10_r11_register_mend.rst.

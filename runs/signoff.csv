@@ -4,20 +4,20 @@ ilf,bench_cycles,130941
 ilf,bench_lanes,16
 ilf,bench_workload_end_ns,124732
 ilf,bench_workload_start_ns,78.5
-ilf,cell_area_um2,20834.2
+ilf,cell_area_um2,21023.5
 ilf,core_area_um2,66340.5
 ilf,ctu_cycles_at_16_lanes,258.65
 ilf,die_area_um2,67462.5
-ilf,excepted_endpoints,7449
-ilf,exceptions,11
-ilf,hold_slack_ns,0.009718
+ilf,excepted_endpoints,73235
+ilf,exceptions,10
+ilf,hold_slack_ns,0.008162
 ilf,max_delays_ns,13.452
 ilf,period_ns,0.952
-ilf,power_mw,257.498
-ilf,setup_slack_ns,0.018694
-ilf,synth_cells,88347
-ilf,timed_endpoints,135351
-ilf,wire_length_um,1.47947e+06
+ilf,power_mw,258.507
+ilf,setup_slack_ns,0.078453
+ilf,synth_cells,88084
+ilf,timed_endpoints,169375
+ilf,wire_length_um,1.48037e+06
 ilf_l8,bench_ctu_cycles,517.04
 ilf_l8,bench_cycles,261753
 ilf_l8,bench_lanes,8
