@@ -211,6 +211,43 @@ ps, the figures of the base). ``make eco-timing`` gives the ``hclk`` paths
 through the new logic +582.8 ps setup at SS (to ``hrdata[3]``) and +67.2 ps
 hold at FF (to ``irq``).
 
+Whole run of ilf_eco1 on eco1-r03
+---------------------------------
+
+``signoff run signoff/ilf_eco1.toml -j 8 --record``, in a checkout of 95622ce
+(the RTL and scripts of 4d69c81) whose build folder held r11 and eco1-r03,
+took 1 hour 47 minutes::
+
+    PASS  equiv        6 of 6 items passed, 499 s
+    PASS  frozen       9 of 9 items passed, 546 s
+    PASS  slack        42 of 42 items passed, 996 s
+    PASS  mutants      2 of 2 items passed, 2374 s
+    PASS  exceptions   3 of 3 items passed, 6438 s
+    PASS  clocks       16 of 16 items passed, 6440 s
+    PASS  constrained  19 of 19 items passed, 6440 s
+    PASS  sdc          21 of 21 items passed, 6443 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ilf_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Sign-off's own equivalence check, which synthesizes the patched RTL again and
+compares it with the final netlist, passed 6 of 6; it had not been tried on
+a change before. The frozen check found 0 cells added, removed, moved or
+resized, 0 changes to ports, base layers, pins, pin order, outline, M8, M9,
+V7 and V8, and 66 nets routed again. The figures lie within 1 ps of r11's,
+from the extraction of the rerouted nets: setup +78.5 / +224.1 / +267.8 ps
+(func SS / TT / FF; r11 +78.5 / +224.1 / +268.8, the FF figure being the
+output path from ``u_row_counters.ref_progress[97]`` to ``ref_progress1[1]``)
+and hold +17.3 / +13.3 / +8.2 ps (r11 +17.1 / +13.3 / +8.2); shift setup
++5.716 ns. IR drop was 2.32% VDD and 1.79% VSS, power 258.5 mW, cell area
+21,023.5 um2 and wire length 1.48101e6 um (r11 1.48037e6). Coverage of the
+patched sources was 99.0% of lines and 98.6% of branches, mutants 28 of 30
+and 17 of 20, the five survivors of doc/testbench.rst. Synthesis of the
+patched RTL counted 88,097 cells (13 more than r11's 88,084), and the audit
+timed 169,379 endpoints, 73,239 of them excepted, by the same 10 exceptions
+(4 more endpoints and excepted endpoints than r11, at the two spare flops that the change puts to use). runs/signoff.csv holds the
+figures of this run under ``ilf_eco1``.
+
 Not run
 -------
 

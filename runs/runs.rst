@@ -218,6 +218,17 @@ of the RTL and scripts it was made from.
      - 
      - 0 (router on the 66 changed nets)
      - r11's cells, 0 added, moved or resized; final DEF da67cb2a
+   * - eco1-r03 whole run
+     - 95622ce (RTL and scripts of 4d69c81)
+     - ``signoff run signoff/ilf_eco1.toml --record``, SIGNOFF PASS, 29
+       checks passed, 1 hour 47 minutes
+     - +78.5 (sign-off)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 
+     - 0
+     - 21,024 um2 of cells, 258.5 mW; 88,097 cells after synthesis of the
+       patched RTL
    * - l8-r04 register unit mend at 8 lanes
      - a9d6c8b
      - ECO, final DEF and GDS; ``--only slack,electrical`` pass
@@ -232,4 +243,4 @@ r05 and r06 are described in r05_signoff.rst, and the whole run on r06 in
 r06_signoff.rst. r07 and r08 are in r07_r08_placement_regions.rst, the whole run on r08
 in r08_signoff.rst, and the release run in release_1_0.rst. l8-r01 and l8-r02 are in l8_r01_first_layout.rst, and the release run on
 l8-r02 in l8_r02_release.rst. r09 and its runs are in r09_spares.rst, and eco1-r01 in
-eco1_r01.rst. r10, r11, eco1-r03 and l8-r04 are in r10_r11_register_mend.rst.
+eco1_r01.rst. r10, r11, eco1-r03 and l8-r04, with their whole runs, are in r10_r11_register_mend.rst.
