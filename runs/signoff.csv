@@ -42,17 +42,17 @@ ilf_l8,bench_cycles,261753
 ilf_l8,bench_lanes,8
 ilf_l8,bench_workload_end_ns,249266
 ilf_l8,bench_workload_start_ns,78.5
-ilf_l8,cell_area_um2,19434.3
+ilf_l8,cell_area_um2,19386.9
 ilf_l8,core_area_um2,64549.7
 ilf_l8,ctu_cycles_at_16_lanes,258.52
 ilf_l8,die_area_um2,65656.7
-ilf_l8,excepted_endpoints,7467
-ilf_l8,exceptions,11
-ilf_l8,hold_slack_ns,0.009035
+ilf_l8,excepted_endpoints,71083
+ilf_l8,exceptions,10
+ilf_l8,hold_slack_ns,0.007427
 ilf_l8,max_delays_ns,13.452
 ilf_l8,period_ns,0.952
-ilf_l8,power_mw,236.422
-ilf_l8,setup_slack_ns,0.04691
-ilf_l8,synth_cells,82637
-ilf_l8,timed_endpoints,132916
-ilf_l8,wire_length_um,1.35672e+06
+ilf_l8,power_mw,236.798
+ilf_l8,setup_slack_ns,0.080767
+ilf_l8,synth_cells,82666
+ilf_l8,timed_endpoints,164911
+ilf_l8,wire_length_um,1.35695e+06
