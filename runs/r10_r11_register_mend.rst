@@ -248,12 +248,93 @@ timed 169,379 endpoints, 73,239 of them excepted, by the same 10 exceptions
 (4 more endpoints and excepted endpoints than r11, at the two spare flops that the change puts to use). runs/signoff.csv holds the
 figures of this run under ``ilf_eco1``.
 
+Whole run of ilf_l8 on l8-r04
+-----------------------------
+
+``ilf_l8`` was laid out again from the RTL of a9d6c8b as l8-r04 (synthesized
+netlist 7fc6d73a, final DEF 558050d4; flow setup +78.2 ps, hold +9.9 ps).
+``signoff run signoff/ilf_l8.toml -j 8 --record``, in a checkout of 95622ce
+whose build folder held l8-r04, took 1 hour 50 minutes::
+
+    PASS  equiv        6 of 6 items passed, 273 s
+    PASS  slack        42 of 42 items passed, 862 s
+    PASS  drc          3 of 3 items passed, 2454 s
+    PASS  mutants      2 of 2 items passed, 2460 s
+    PASS  exceptions   3 of 3 items passed, 6584 s
+    PASS  clocks       16 of 16 items passed, 6586 s
+    PASS  constrained  19 of 19 items passed, 6586 s
+    PASS  sdc          21 of 21 items passed, 6590 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ilf_l8: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - l8-r02 (release 1.1)
+     - l8-r04
+     - Why
+   * - setup func SS / TT / FF (ps)
+     - +46.9 / +214.9 / +287.7
+     - +80.8 / +222.2 / +251.3
+     - a new placement; the worst SS path is ``m_axis_tready`` to the output
+       buffer, and the FF figure is the output path to ``ref_progress4[1]``
+   * - hold SS / TT / FF (ps), both modes
+     - +17.8 / +14.4 / +9.0
+     - +20.0 / +13.9 / +7.4
+     - a new tree and hold repair at the same margins
+   * - shift setup SS / TT / FF (ns)
+     - +8.361 / +8.542 / +8.639
+     - +5.458 / +6.600 / +7.242
+     - ``scan_en`` is timed in shift mode
+   * - static IR drop VDD / VSS (estimate)
+     - 2.20% / 2.30%
+     - 1.80% / 2.12%
+     - a new placement on the same grid
+   * - power, sustained 1080p at TT (estimate)
+     - 236.4 mW
+     - 236.8 mW
+     - 
+   * - coverage, lines / branches
+     - 99.14% / 98.70%
+     - 99.0% / 98.6%
+     - as at 16 lanes: the soft-reset wait is not reached by the bench of
+       the sign-off run
+   * - mutants, all / control
+     - 28 of 30 / 17 of 20
+     - 28 of 30 / 17 of 20
+     - the five survivors of doc/testbench.rst
+   * - synthesized cells (sign-off's count) / placed cells
+     - 82,637 / 117,590
+     - 82,666 / 116,033
+     - the register unit's mend
+   * - cell area (um2)
+     - 19,434.3
+     - 19,386.9
+     - 
+   * - timed endpoints / excepted endpoints / exceptions
+     - 132,916 / 7,467 / 11
+     - 164,911 / 71,083 / 10
+     - shift mode times the scan enables from ``scan_en``, as at 16 lanes
+   * - wire length (um)
+     - 1.35672e6
+     - 1.35695e6
+     - 
+
+``make check-own LEVEL=ilf_l8`` then passed in 4 minutes 2 seconds: last beat
+3 cycles, line-store read 4 and header read 4 cycles on the RTL and the final
+netlist, the read from the scheduler 79 cycles (listed), four-state reset on
+RTL and netlist, scan shift through 16 chains (2,613 shift cycles), SLVT
+5.6% of 116,033 cells, and the floorplan check on both netlists.
+``make check-own LEVEL=ilf_eco1`` passed in 3 minutes 41 seconds on
+eco1-r03 (the read from the scheduler 39 cycles, listed; SLVT 8.7%).
+runs/signoff.csv holds the figures of the run under ``ilf_l8``.
+
 Not run
 -------
 
-- The whole runs of ``ilf_eco1`` and ``ilf_l8`` on the new RTL, and any run
-  with the release bars.
-- ``ilf_l8`` was laid out again from the new RTL as l8-r04 (synthesized
-  netlist 7fc6d73a, final DEF 558050d4, flow setup +78.2 ps, hold +9.9 ps).
-  Only slack and electrical were run on it (42 of 42 and 13 of 13, setup
-  +80.8 ps, hold +7.4 ps).
+- Runs with the release bars of ``ilf_eco1`` and ``ilf_l8``. Each whole run
+  takes about 2 hours and one runs at a time; a release run compares its
+  figures with runs/signoff.csv, so it can follow only a run that recorded
+  them.

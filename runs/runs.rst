@@ -238,6 +238,16 @@ of the RTL and scripts it was made from.
      - 0 gcells
      - 0
      - synthesized netlist 7fc6d73a, final DEF 558050d4
+   * - l8-r04 whole run
+     - 95622ce (RTL and scripts of 4d69c81)
+     - ``signoff run signoff/ilf_l8.toml --record``, SIGNOFF PASS, 29 checks
+       passed, 1 hour 50 minutes; own checks pass
+     - +80.8 (sign-off)
+     - 0
+     - +7.4 (sign-off, FF)
+     - 0 gcells
+     - 0
+     - 19,387 um2 of cells, 236.8 mW; 82,666 cells after synthesis
 
 r05 and r06 are described in r05_signoff.rst, and the whole run on r06 in
 r06_signoff.rst. r07 and r08 are in r07_r08_placement_regions.rst, the whole run on r08
