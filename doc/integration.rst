@@ -678,9 +678,8 @@ The 8-lane level
 section Lanes). Its ports, register map, reset behaviour, pin edges, pin
 order and layers, clocks, constraints, supplies and scan chains are those of
 ``ilf``, and everything above holds for it except what this section gives.
-Figures are from l8-r02, its released layout (run records in runs/). The
-hand-off models of l8-r02 give the same insertion delays and lead ranges as
-those of l8-r01, its first layout, to the printed digit.
+Figures are from l8-r04, its present layout (run records in runs/), read
+from its hand-off models as at 16 lanes.
 
 * Outline: a box of 280.80 x 233.82 um less a notch of 112.32 x 117.18 um at
   the southeast, whose inner corner is at (168.48, 117.18) um. The LEF is a
@@ -703,30 +702,30 @@ those of l8-r01, its first layout, to the printed digit.
   ``build/ilf_l8/final.gds``. The cell name is ``ilf`` at both levels, so a
   chip uses one of them.
 
-.. list-table:: Insertion delay of the 8-lane models, minimum and maximum clock tree path (l8-r02)
+.. list-table:: Insertion delay of the 8-lane models, minimum and maximum clock tree path (l8-r04)
    :header-rows: 1
 
    * - Clock and corner
      - Minimum (ps)
      - Maximum (ps)
    * - ``core_clk`` slow
-     - 192.3
-     - 393.2
+     - 188.5
+     - 391.0
    * - ``core_clk`` typical
-     - 149.9
-     - 305.7
+     - 146.5
+     - 310.1
    * - ``core_clk`` fast
-     - 125.5
-     - 255.0
+     - 121.9
+     - 261.7
    * - ``hclk`` slow
-     - 145.6
-     - 166.9
+     - 145.8
+     - 169.2
    * - ``hclk`` typical
-     - 113.2
-     - 132.6
+     - 112.5
+     - 135.0
    * - ``hclk`` fast
-     - 94.0
-     - 111.7
+     - 93.1
+     - 114.4
 
 The lead of the chip's clock over the block's clock pin is bounded as in
 section Lead of the chip's clock, over every port arc of the 8-lane models.
@@ -734,30 +733,30 @@ As at 16 lanes, the maximum insertion delay lies inside the range at every
 corner, so the chip's tree may lead by the full maximum insertion delay on
 both clocks.
 
-.. list-table:: Lead of the chip's tree over the block's clock pin that meets hold at every port (l8-r02)
+.. list-table:: Lead of the chip's tree over the block's clock pin that meets hold at every port (l8-r04)
    :header-rows: 1
 
    * - Clock and corner
      - Least lead (ps)
      - Greatest lead (ps)
    * - ``core_clk`` slow
-     - 289.4 (``scan_in[2]``)
-     - 453.6 (``ref_progress6[8]``)
+     - 273.6 (``scan_in[6]``)
+     - 437.5 (``ref_progress4[7]``)
    * - ``core_clk`` typical
-     - 210.1 (``scan_in[2]``)
-     - 336.6 (``ref_progress6[8]``)
+     - 205.8 (``scan_in[6]``)
+     - 329.5 (``ref_progress4[7]``)
    * - ``core_clk`` fast
-     - 171.2 (``scan_in[2]``)
-     - 270.5 (``ref_progress6[8]``)
+     - 174.1 (``row1_data[146]``)
+     - 267.5 (``ref_progress4[7]``)
    * - ``hclk`` slow
-     - 92.0 (``haddr[2]``)
-     - 296.9 (``scan_out[15]``)
+     - 89.6 (``scan_in[15]``)
+     - 285.9 (``scan_out[15]``)
    * - ``hclk`` typical
-     - 77.7 (``haddr[6]``)
-     - 211.9 (``scan_out[15]``)
+     - 77.6 (``hwdata[0]``)
+     - 204.2 (``scan_out[15]``)
    * - ``hclk`` fast
-     - 71.7 (``haddr[6]``)
-     - 162.4 (``scan_out[15]``)
+     - 72.0 (``hwdata[0]``)
+     - 156.9 (``scan_out[15]``)
 
 Power, IR drop and the scan chains of the 8-lane layout are in its run record.
 
@@ -765,7 +764,7 @@ The metal-only change ilf_eco1
 ------------------------------
 
 ``ilf_eco1`` is r11 with one change of the register block, made on r11's spare
-cells in metal and via layers. Its layout is eco1-r03 (final DEF be3c7118).
+cells in metal and via layers. Its layout is eco1-r03 (final DEF da67cb2a).
 The chip team sees it at the registers and at ``irq`` alone:
 
 .. list-table::
