@@ -126,8 +126,26 @@ whose build folder held r11, took 2 hours 4 minutes::
     N/A   record       19 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS ilf: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-It was not made with the release bars. Its bench is that of a9d6c8b; the two
-SOFT_RESET cases of 0e8b3bd came after it.
+Its bench is that of a9d6c8b; the two SOFT_RESET cases of 0e8b3bd came
+after it.
+
+Release run on r11
+------------------
+
+``signoff run signoff/ilf.toml -j 8 --release``, in a checkout of 0b84f75
+(the RTL and scripts of 4d69c81; runs/signoff.csv with the records of the
+whole runs) whose build folder held r11, took 1 hour 50 minutes::
+
+    PASS  exceptions   3 of 3 items passed, 6608 s
+    PASS  constrained  19 of 19 items passed, 6610 s
+    PASS  clocks       16 of 16 items passed, 6610 s
+    PASS  sdc          21 of 21 items passed, 6612 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS ilf: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure of the report other than the simulator's run time was equal to
+the whole run's.
 
 .. list-table::
    :header-rows: 1

@@ -206,6 +206,16 @@ of the RTL and scripts it was made from.
      - 0 gcells
      - 0
      - the r11 layout; 21,024 um2 of cells, 258.5 mW
+   * - r11 release run
+     - 0b84f75 (RTL and scripts of 4d69c81)
+     - ``signoff run signoff/ilf.toml --release``, SIGNOFF PASS, 30 checks
+       passed (record 21 of 21), 1 hour 50 minutes
+     - +78.5 (sign-off)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 0 gcells
+     - 0
+     - the r11 layout; figures equal to the whole run's
    * - eco1-r03 access_error in metal on r11
      - 4d69c81 (patched copy of the sources)
      - change on r11's spares, final DEF; lock, design, bench, structure,
