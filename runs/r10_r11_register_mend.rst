@@ -1,5 +1,5 @@
 r10 and r11: ilf with the register unit mended
-=============================================
+==============================================
 
 r10 and r11 lay out ``ilf`` from the RTL with the register unit's reset and
 crossing mend, with the settings, outline and spare-cell stage of r09. r10 is
